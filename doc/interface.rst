@@ -227,10 +227,11 @@ where the difference is a signed number and ``>>>`` is an arithmetic shift
 unchanged. At the end of the sweep, if fewer than 256 of the column's 512
 bins had ``D(h) <= T``, the mean is raised once more:
 
-``M = M + (((T << 6) - M) >>> 2)``
+``M = min(M + ((((T + 1) << 6) - M + 3) >>> 2), 2^22 - 1)``
 
-This keeps the tracker from locking with every bin above threshold, while a
-broad return that covers less than half of the column never enters the mean.
+This keeps the tracker from locking with every bin above threshold, even
+with ``K`` or ``FLOOR`` at 0, while a broad return that covers less than half
+of the column never enters the mean.
 
 Component labeling
 ------------------
@@ -266,7 +267,8 @@ one merge happens per bin.
 
 A component's height extent is its lowest and highest bin. Its column span
 counts the columns in which it was extended, and after a merge it is the
-larger of the two spans. The span saturates at 1,023 and the photon count at
+larger of the two spans. A component counts as new in the sweep that created
+it, until it absorbs a component that is not new. The span saturates at 1,023 and the photon count at
 1,048,575, including when a merge adds two counts.
 
 Closure. After bin 511 of a sweep, every entry ``i`` is visited in order 0 to
@@ -278,7 +280,7 @@ Closure. After bin 511 of a sweep, every entry ``i`` is visited in order 0 to
 * a live entry that was not extended in this sweep emits its two summary
   words and is freed.
 * a live entry that was extended has its span increased by one and emits
-  nothing. (A new component's span of 1 counts its first column.)
+  nothing, unless it is new (its span of 1 already counts this column).
 
 Then the column-end record is emitted. An entry freed here can be given to a
 new component in the beam's next sweep.

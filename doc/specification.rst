@@ -1,0 +1,527 @@
+Santee-PCD design specification
+===============================
+
+Santee-PCD denoises the photon-event point cloud of one strong/weak beam pair
+of the altimeter processor, which carries three such slices. Each beam's
+photon events are binned into 8-bit voxel counts over 512 height bins and a
+ring of 12 along-track columns. When a column closes, one shared sweep engine
+adds it to a 10-column running sum, removes the column that leaves the window,
+forms a 10 x 7 neighborhood density for every height bin and compares it with
+the beam's tracked background threshold. Bins above threshold are grown into
+connected components against the previous column's labels and leave on the
+beam's labeled-bin stream. A register ring on its own clock sets thresholds
+and window offsets and reads the background state back.
+
+The block is one flat level, ``santee_pcd``, on sky130hd at 82 MHz. It holds
+eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 37,000 cells at
+``COMPONENT_DEPTH`` = 32, of which the component tables take about a third.
+Two outlines are built from one frozen netlist: revision A at 43% utilization
+and revision B at 48%, with a strip given up along the north edge.
+
+Ports, event and record formats, registers and reset behaviour are defined in
+*Santee-PCD interface* and are not repeated here. Where this document and the
+interface document differ, the interface document is right.
+
+Data flow
+---------
+
+Events enter at the west edge. Each beam's binner adds the window offset to
+the height bin and increments one byte of its count plane. A close word ends
+the filling column and posts a sweep request once every write of that column
+has reached the memory.
+
+The sweep engine serves the two beams first come first served, with beam 0
+first on a tie. For each height bin it reads the new column, the retiring
+column and the running sum, writes the updated sum and clears the retiring
+column. The density window feeds the background tracker and the label grower.
+The grower decides each bin from the bin below it and the previous column's
+labels, updates the component table and pushes signal-bin records into the
+beam's output buffer. After bin 511 the closure phase emits merge records,
+component summaries and the column-end record (*Santee-PCD interface*,
+section "Component labeling"). Records leave at the east edge. Binning of the
+next column overlaps the sweep, so the block takes one event per cycle per
+beam on columns no shorter than the minimum derived below.
+
+Units
+-----
+
+The top ``santee_pcd`` only connects units. ``COMPONENT_DEPTH`` (planned 32,
+legal 16 to 48) is a default in the RTL and is never overridden.
+
+=======================  ==================================  ===================================
+module                   instances                           function
+=======================  ==================================  ===================================
+``pcd_binner``           ``u_binner0``, ``u_binner1``        event intake, window offset,
+                                                             read-increment-write with
+                                                             forwarding, column close
+``pcd_count_plane``      ``u_count_plane0``, ``1``           three banks per beam, port
+                                                             steering between binner, sweep
+                                                             and reset clear
+``pcd_sweep``            ``u_sweep``                         arbitration, running sums
+                                                             (``u_sums``), retiring-column
+                                                             clear, density window, credits
+``pcd_background``       ``u_background0``, ``1``            sub-threshold mean, threshold
+``pcd_sqrt_table``       ``u_sqrt`` in each tracker          64-entry square-root table
+``pcd_label_grower``     ``u_grower``                        decision, alias resolution, label
+                                                             plane (``u_labels``), closure
+``pcd_component_table``  ``u_components0``, ``1``            ``COMPONENT_DEPTH`` entries
+``pcd_label_out``        ``u_label_out0``, ``1``             16-record output buffer
+``pcd_register_ring``    ``u_ring``                          ring node, register file, both
+                                                             clock-domain crossings
+``pcd_reset_sync``       ``u_core_reset_sync``,              reset synchronizers, bypassed
+                         ``u_ring_reset_sync``               by ``test_mode``
+``pcd_sram_512x32``      in the units                        macro wrapper
+``pcd_clock_gate``       in the units                        ``sdlclkp`` wrapper
+``pcd_sync``             in the units                        two-flop synchronizer
+=======================  ==================================  ===================================
+
+The component tables sit inside ``u_grower``. Only the three wrappers name kit
+cells or macros. Every state bit reaches an output or the ring, which is why
+component state is emitted in summary records when a component closes.
+
+Memories
+--------
+
+Each ``pcd_sram_512x32`` wraps one macro (``u_macro``). Port 0 only writes,
+with a byte mask, and port 1 only reads. The address is always the height bin.
+A read presented in cycle t returns data from cycle t+2, because the macro
+gives read data after the falling edge and the wrapper captures it. The
+capture register loads only for a read and holds its word until the next
+read's data arrives. A write presented in cycle t is seen by any read presented
+in cycle t+1 or later. A read and a write of one address in the same cycle are
+not allowed, and an assertion checks this.
+
+====================================  ===================================================
+instance                              word at address h
+====================================  ===================================================
+``u_count_plane{0,1}.u_bank{0,1,2}``  four 8-bit counts. Column k (0 to 11) is in bank
+                                      k mod 3, byte lane k div 3.
+``u_sweep.u_sums``                    beam 0 sum in bits 11:0 (mask 0011), beam 1 sum in
+                                      bits 27:16 (mask 1100)
+``u_grower.u_labels``                 beam 0 label in bits 5:0 (mask 0011), beam 1
+                                      label in bits 21:16 (mask 1100)
+====================================  ===================================================
+
+Unused bits are written as 0. A running sum is at most 10 x 255 = 2,550, so
+12 bits hold it. The density is at most 7 x 2,550 = 17,850, so 15 bits hold
+it.
+
+With column c just closed, the filling column is c+1 and the retiring column
+is c+2 modulo 12. Consecutive columns lie in consecutive banks, so the three
+columns are in three different banks. The binner reads and writes bank
+(c+1) mod 3, and the sweep reads bank c mod 3 and reads and clears bank
+(c+2) mod 3, so no port is ever shared. An assertion in the count plane checks
+it. The sweep and the grower always read ahead of their writes, so one address
+is never read and written in one cycle.
+
+After every core reset all eight memories are cleared in parallel, which takes
+512 cycles. Nothing else uses them during the clear.
+
+Binner
+------
+
+The event word is registered at the west pins, behind a one-entry skid buffer
+that takes the word accepted in the cycle in which the registered
+``event{b}_ready`` falls. The next stage presents the read of the filling
+column's bank. Two cycles later the byte lane is selected, incremented with
+saturation and written back through port 0 with a one-lane mask.
+
+A voxel is the column (bank and lane) and the height bin. Each counting event
+is compared against every counting write still in flight, newest first. On a
+match the read is not issued and the count comes from the forward path, so
+runs on one voxel keep one event per cycle. Discarded events and close words
+never match. The increment and its forward mux form one of the slowest loops
+in the block.
+
+A close word counts nothing. It is held in the input stage while the beam's
+previous sweep has not finished clearing the next filling column, and the
+sweep request is posted when it leaves the last stage. The window offset is
+taken when a close word is accepted and when ``event{b}_ready`` first rises
+after a core reset.
+
+Sweep pipeline
+--------------
+
+One engine serves both beams. A sweep issues bins 0 to 511 and then pushes
+three zero bins (512 to 514) through the density window without reads. The
+planned schedule for bin h issued in cycle t, with the stream ready, is:
+
+==========  ==================================================================
+cycle       step
+==========  ==================================================================
+t           address h presented to the new column, the retiring column,
+            ``u_sums`` and ``u_labels``
+t+1         macro access, read data captured at the macro
+t+2         S'(h) = S + new - retired, written to the beam's half of
+            ``u_sums``, zero written to the retiring lane
+t+3 to t+5  S'(h+1) to S'(h+3) enter the 7-deep window
+t+6         D(h) = S'(h-3) + ... + S'(h+3)
+t+7         compare with the beam's threshold
+t+8         grower decision, label written to ``u_labels``
+t+9         record in the beam's output register
+==========  ==================================================================
+
+The record of bin h must be offered on ``label{b}_valid`` no later than 12
+cycles after bin h was issued, with the stream ready and its buffer empty. The
+schedule reaches it at t+9 and keeps three cycles in hand. An RTL assertion
+in the grower and a unit bench check the budget.
+
+The pipeline advances on read-data arrival, and issue is the only stage that
+stalls. The issue pulse, delayed by the read latency, moves the capture stage,
+the S' window and every later stage, and the three zero bins are pushed by the
+same delayed pulse. A pause therefore never loses a bin that was already read,
+and a density is never formed from a partial window.
+
+A bin is issued only while the bins in flight (issued and not yet retired by
+the grower) are fewer than the free entries of its beam's output buffer. A bin
+waiting in the window for S'(h+3) counts as in flight. Closure records also
+wait for a free entry. One beam's backpressure delays the other beam's queued
+sweep, which is why the two streams must be drained independently
+(*Santee-PCD interface*, section "Output records").
+
+The previous column's labels are read with the bin and wait in a look-ahead
+queue aligned with the bins. The label prev(h+1) is resolved through the alias
+map one cycle before bin h is decided. The grower's one-bin-per-cycle decision
+is the other slow loop and cannot be pipelined.
+
+Background tracker
+------------------
+
+Each tracker keeps the mean M (16 integer and 6 fraction bits) and computes
+the threshold at the start of its beam's sweep from the ``K`` and ``FLOOR``
+taken at that moment. The square root comes from ``pcd_sqrt_table``, indexed
+by the mean's six leading bits after an even exponent shift, with 7-bit
+entries. The product is pipelined over two cycles without a multicycle
+exception. The threshold is ready four cycles after the sweep starts, before
+the first compare, and stays constant for the sweep.
+
+During the sweep the mean is updated with a shift, only for bins with
+D(h) <= T. A counter records how many bins qualified, and if fewer than 256
+did, the mean is raised once toward T at the column end. A broad return that
+is clipped at the threshold therefore never enters the mean. The arithmetic
+is given in *Santee-PCD interface*, section "Background threshold".
+
+Label grower and component table
+--------------------------------
+
+A label is 6 bits: 0 for none, i+1 for entry i and 63 for overflow. The
+overflow label counts as no component. It is never inherited by a neighbor and
+never merged.
+
+On a merge the loser is replaced by the survivor in the held previous labels,
+in the look-ahead queue and in every alias entry that points at the loser, by
+a parallel compare over all entries. One lookup is therefore always final, and
+a merge is never counted twice. Adjacent bins of one column already share a
+label, so at most one merge occurs per bin. Assertions check that no alias
+entry points at another alias and that at most one merge occurs per bin. The
+next free entry is precomputed in a register, and the table's extent and count
+update one cycle after the decision.
+
+=======================  ========  =====================================
+entry field              bits      note
+=======================  ========  =====================================
+valid                    1
+alias                    1 + 6     flag and survivor label
+lowest and highest bin   9 + 9
+column span              10        saturates at 1,023
+photon count             20        saturates at 1,048,575, merges
+                                   included
+=======================  ========  =====================================
+
+A steady surface is extended in every column and collects up to 255 photons
+per voxel, so narrower fields would wrap in normal operation. A merged entry
+stays an alias until the end of the beam's next sweep, because the label plane
+may still name it.
+
+Register ring and crossings
+---------------------------
+
+The ring node, the register file and the ring side of both crossings run on
+``ring_clk``. Configuration crosses to the core, and status to the ring,
+through two free-running toggle handshakes. Each side's bundle register
+changes only while its request is acknowledged, so a crossing is a two-flop
+``pcd_sync`` on the toggle with data qualified by it. The frame format, the
+register map and the follow time are in *Santee-PCD interface*, section
+"Registers".
+
+Minimum column length
+---------------------
+
+A sweep takes at most 515 + 12 + (2N + 1) + 4 cycles with its stream ready.
+That is 515 bin slots, 12 cycles of pipeline, a closure phase of at most two
+records per entry plus the column-end record, and 4 cycles to start. In the
+worst case both beams close in the same cycle, beam 1's sweep runs after beam
+0's, and both must finish before the next close arrives.
+
+==========  ==================  ===================
+N           one sweep (cycles)  two sweeps (cycles)
+==========  ==================  ===================
+16          564                 1,128
+32          596                 1,192
+48          628                 1,256
+==========  ==================  ===================
+
+The minimum is set at the largest depth. A column of 1,300 words, the close
+word included, leaves 44 cycles over 1,256 for the binner's pipeline and the
+request, so no close word is held at any depth from 16 to 48 and throughput
+does not depend on the depth. The figure is the one given in *Santee-PCD
+interface*, section "Minimum column length". The workload's columns are
+longer, and one bench run uses columns of exactly this length.
+
+Clocks, resets and modes
+------------------------
+
+============  ================  =======  ==========================================
+clock         func              shift    loads
+============  ================  =======  ==========================================
+``clk``       12.2 ns (82 MHz)  50 ns    core domain and every SRAM
+``ring_clk``  50 ns (20 MHz)    50 ns    ring node, register file, ring side of the
+                                         crossings
+============  ================  =======  ==========================================
+
+``ring_clk`` is asynchronous to ``clk``. Each domain has a ``pcd_reset_sync``
+that asserts asynchronously and releases on its own clock. With ``test_mode``
+high the synchronizer is bypassed, so the reset pin drives the flops directly.
+Reset lengths, and what a reset of one domain does to the other, are given in
+*Santee-PCD interface*, section "Resets".
+
+There are two modes, each with its own SDC. In ``func``, ``test_mode`` and
+``scan_en`` are 0 by case analysis. In ``shift`` both are 1 and both clocks
+run at 50 ns. Paths between ``clk`` and ``ring_clk`` are bounded by
+``set_max_delay -ignore_clock_latency`` at no more than 12.2 ns, with the hold
+check removed, and each such line carries its reason in the SDC. No path is
+cut by a clock group or a full false path.
+
+Timing corners and margins
+--------------------------
+
+==================  ==============  =======  ===============================
+check               corner          RC       margin
+==================  ==============  =======  ===============================
+setup               ss_100C_1v60    max      5% OCV, uncertainty 0.35 ns
+hold                ff_n40C_1v95    min      5% OCV, uncertainty 0.05 ns
+power, static drop  tt_025C_1v80    nominal
+==================  ==============  =======  ===============================
+
+The SRAM macros have a typical Liberty view only. Their arcs are used at every
+corner with a 10% derate, late at ss and early at ff, and every figure that
+involves an SRAM is an estimate. Read data has the half cycle after the
+falling edge (6.1 ns, less uncertainty) to reach its capture register, and is
+estimated at about 4.5 ns at ss. Placed timing before the clock tree is
+expected within about 5% of the 12.2 ns period, with scan flops, clock gates,
+OCV and uncertainty included.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, and every input
+and output is registered next to its pin. The inside time is the period less
+the outside budget and the setup uncertainty.
+
+==================================  =====  =====  ============  =========
+ports                               edge   mode   outside       inside
+==================================  =====  =====  ============  =========
+``event{b}_*``                      west   func   5.5 ns        6.35 ns
+``label{b}_*``                      east   func   4.9 ns        6.95 ns
+``ring_in_*``, ``ring_out_*``       south  func   20 ns         29.65 ns
+``scan_*``                          north  shift  20 ns (40%)   29.65 ns
+``clk``, ``ring_clk``               south
+``rst_n``, ``ring_rst_n``           south         asynchronous
+==================================  =====  =====  ============  =========
+
+Clocks are driven by ``sky130_fd_sc_hd__clkbuf_8`` and other inputs by
+``sky130_fd_sc_hd__buf_2``. Every output drives 20 fF.
+
+Floorplan, revision A
+---------------------
+
+Coordinates are core coordinates in um from the south-west corner.
+Utilization counts standard cells and taps (no fill or decap) plus macros over
+the core area, on the routed layout.
+
+The eight macros are 683.1 x 416.54 um each, 2.276 mm2 in all. The logic is
+planned at 0.52 mm2 after repair and the clock tree, taps included. At 43%,
+(2.276 + 0.52) / 0.43 gives a core of 6.50 mm2, which at about 1.6:1 is
+3,226 x 2,016 um. It is taken as 3,220 x 2,020 um (6.504 mm2, 1.59:1,
+42.99%). The logic figure is replaced by the first full pass's cell and tap
+area, and the outline is frozen at RTL freeze.
+
+Each macro row holds four macros, 4 x 683.1 + 3 x 60 = 2,912.4 um with 60 um
+gaps. Starting 230 um from the west edge leaves 77.6 um on the east, and the
+west strip holds the binners' input registers between the pins and bank 0.
+The macro columns therefore start at x = 230, 973.1, 1,716.2 and 2,459.3 um.
+The two rows take 833.1 um of the height, and the rest forms two channels and
+the spine.
+
+=====================  =========================================================
+y (um)                 contents
+=====================  =========================================================
+0 to 190               south channel: beam 0 write side, ring node, reset
+                       synchronizers, clock entry
+190 to 606.5           south row (R0): beam 0 banks 0, 1 and 2, then ``u_sums``
+606.5 to 1,413.5       spine (806.9 um): binners (west), sweep and trackers
+                       (middle), grower and tables (middle east), output
+                       buffers (east)
+1,413.5 to 1,830       north row (MX): beam 1 banks 0, 1 and 2, then
+                       ``u_labels``
+1,830 to 2,020         north channel: beam 1 write side
+=====================  =========================================================
+
+The outer channels hold only the write side and a few small units, so they
+are kept at 190 um.
+That is more than one met5 pitch plus a strap (153.2 um), so every channel is
+crossed by straps of both nets wherever the top's grid falls. Orientation puts
+each macro's read port toward the spine and its write pins toward the outer
+channel. Read data is captured at the macro because it arrives half a cycle
+late, and write data crosses a macro gap in a full cycle.
+
+Macros are placed by script from the data flow, on the placement grid, with
+halos and soft blockages in the gaps. A macro is placed flush with a core edge
+wherever the row left beside it would be under 14 um, because such rows get no
+taps. No edge distance of either revision comes near that limit.
+
+Pins are placed by script at exact coordinates: events on the west, labeled
+bins on the east, clocks, resets and the ring on the south, scan on the north.
+Every west and east pin lies below 1,750 um, about 50 um under revision B's
+north edge, so revision B can keep them. ``clk`` enters in the gap between
+macro columns 2 and 3.
+
+Floorplan, revision B
+---------------------
+
+Revision B keeps the width and the south edge, because the west, east and
+south pins stay in place, and gives up a strip on the north. Its height
+follows from its own tap count rather than from 43/48 of revision A's height,
+because taps scale with the free row area. With a 0.46 x 2.72 um tap every
+28 um of row (a 14 um checkerboard), taps take 1.64% of the area outside the
+macros, and cells without taps take 0.52 - 0.069 = 0.451 mm2.
+
+Solving (2.276 + 0.451 + 0.0164 x (A - 2.276)) / A = 0.48 gives A =
+5.802 mm2, or 1,801.7 um of height. Rounded down to whole rows (662 of
+2.72 um), the core is 1,800.6 um high and the strip is 219.4 um. Scaling
+revision A's height by 43/48 would give 47.8%.
+
+==============  ===============  ===============
+quantity        revision A       revision B
+==============  ===============  ===============
+core (um)       3,220 x 2,020    3,220 x 1,800.6
+core (mm2)      6.504            5.798
+taps (mm2)      0.069            0.058
+utilization     43.0%            48.0%
+aspect          1.59:1           1.79:1
+==============  ===============  ===============
+
+The frozen height comes from the first full pass's cell area and revision B's
+own tap count, and the aspect follows from the fixed pins. The north row and
+the north channel move 219.4 um south (row 1,194.1 to 1,610.6 um, channel
+1,610.6 to 1,800.6 um), and the spine narrows to 587.6 um. Macro x positions
+are unchanged. West, east and south pins keep their coordinates. North pins
+keep their order and spacing and move south with the edge by 219.4 um. Every
+other target, the insertion cap included, is unchanged.
+
+Revision B is placed from the frozen netlist, which is revision A's netlist
+after scan stitching, with its chain order. Stitching again by revision B's
+locations would change the netlist. Revision B is a second set of floorplan
+settings on the same scripts, and revision A stays buildable.
+
+Power grid
+----------
+
+VDD and VSS run on met1 rails along the rows, on met4 vertical straps 1.6 um
+wide in VDD/VSS pairs at a pitch of about 27 um over the standard-cell area,
+and on met5 horizontal straps 3.2 um wide. Each met5 net repeats every 150 um,
+counted from the die's south edge, with VDD and VSS 75 um apart. This is the
+top's pitch.
+
+A pair at 27 um covers any window wider than about 42 um. The rows left in a
+60 um gap or in the 77.6 um east strip once the halos are taken can be
+narrower, so the regular pattern could miss one net there. Every region that
+holds rows, gaps and edge strips included, therefore gets its own scripted
+VDD/VSS met4 pair. Met5 crosses the macros and joins their met4 rings
+(``vccd1``, ``vssd1``). Signals and clocks stay on met1 to met4.
+
+The static drop budget is 3% per rail, 54 mV at 1.80 V, with 4 mW per SRAM
+(32 mW for eight) and the logic's power from the workload's activity. Each
+rail is fed at the ends of its met5 straps on the west and east edges, where
+the top's straps meet the block. In the chip the drop up to these feed points
+and the block's own drop add, so the block's 3% is its share of the chip's
+budget and the top must hold its own part to the rest. The SRAM power is an
+estimate from the typical view.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge in the gap between macro columns 2 and 3
+(x 1,656.2 to 1,716.2 um). A scripted trunk of large clock buffers runs north
+up that gap to the spine and then east and west along it. Branches run through
+the macro gaps into the rows and channels. The tree builder is then given the
+tap nets. Clock gates sit near their leaves, never on the trunk.
+
+========================  ===========================
+segment                   budget at ss with OCV (ns)
+========================  ===========================
+pin and driving cell      0.15
+trunk                     1.40
+branches                  0.80
+clock gate                0.45
+leaf                      0.50
+total                     3.30
+========================  ===========================
+
+Insertion delay is at most 3.5 ns from the ``clk`` pin, driving cell
+included, to every register and SRAM clock pin, which leaves 0.2 ns over the
+planned segments. The top balances the three slices and the time-tagger on one
+tree, so the cap holds in revision B as well. The same cap holds on
+``ring_clk``, whose tree stays in the south channel.
+
+Scan and clock gating
+---------------------
+
+Full scan uses ``sdfrtp``-class flops in eight chains, stitched by location
+after the first global placement, with lengths within 5% of each other. The
+ring-domain flops form the tail of one chain behind a lockup latch. No chain
+ends on a synchronizer's first stage, so no scan output shows a flop that can
+go metastable in functional operation. Reset synchronizers are bypassed by
+``test_mode``. Scan ports exist in the RTL, with ``scan_out`` tied low until
+stitching.
+
+Clocks are gated by ``pcd_clock_gate`` with its test enable from ``scan_en``.
+There is one gate per component-table entry and one each for the sweep, each
+tracker and each binner's pipeline, which is ``COMPONENT_DEPTH`` + 5 gates
+(37 at depth 32). The enable is latched while the clock is low, so it must
+come from logic of the same clock.
+
+Sign-off
+--------
+
+Sign-off is ``signoff run signoff/santee_pcd.toml``. The configuration
+includes the locked limits, ``signoff/santee_pcd.limits.toml``, and takes
+``[vars] revision = "a"``. Revision B runs with ``-D revision=b`` under the
+name ``santee_pcd-b``. Each revision's own settings hold its outline goal, and
+revision B's also hold a ``[frozen]`` table against revision A. The routing
+top layer (met4) is in the limits.
+
+The command measures timing in both modes at every corner with extracted
+parasitics, port budgets and skew at port registers, the electrical limits,
+the layout, the power grid and static drop, DRC and LVS, the testbench on the
+RTL and the netlists, coverage, mutants, equivalence to the RTL and the
+crossings. The project's own scripts measure the rest:
+
+* the clock script: insertion delay and skew over every register and SRAM
+  clock pin on both clocks, read beside the command's register-only
+  ``clock_latency_ns``
+* the utilization script, checked against the command's ``utilisation_pct``
+* the floorplan check: pin positions and sides, keep-outs, macro orientation,
+  routing layers, chain count and lengths
+* the scan flush through every chain, on both revisions
+* the four-state reset check, in which no control output is unknown after
+  reset
+* the equivalence of revision B's final netlist to revision A's, with
+  ``scan_en`` free so that the chains are compared
+
+The workload run of the top-level testbench prints ``FIGURE events_per_cycle``,
+the lower of the two beams' ratios of event words accepted to cycles with
+``event{b}_valid`` high over the sustained phase, to four decimals. The
+command holds it to 1.0000 as a goal. A miss stands in ``signoff/pending``
+under a key without a colon until it is met, and a check that cannot run
+fails.
