@@ -1,5 +1,5 @@
 module pcd_component_table #(
-    parameter int DEPTH = 32
+    parameter int DEPTH = 48
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,5 +1,5 @@
 module santee_pcd #(
-    parameter int COMPONENT_DEPTH = 32
+    parameter int COMPONENT_DEPTH = 48
 ) (
     input  logic        clk,
     input  logic        rst_n,

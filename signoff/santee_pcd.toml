@@ -1,0 +1,88 @@
+include = "signoff/santee_pcd.limits.toml"
+name = "santee_pcd-$revision"
+design = "design.json"
+
+[vars]
+revision = "a"
+
+[files]
+synth = "build/synth/santee_pcd.v"
+def = "build/layout-$revision/santee_pcd.final.def"
+gds = "build/layout-$revision/santee_pcd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/santee_pcd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/santee_pcd_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the SRAM asks for 0.04 ns on its address and mask pins, which no cell drives; they are held to the design's 0.75 ns"
+
+# Functional ports keep their budgets while the chains shift, so that no
+# path is left unconstrained in that mode.
+[[timing.port]]
+name = "event*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "label*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is released through a two-flop pcd_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes each reset pin past its synchronizer to the clears for scan, and the pins are held high while shifting"
+
+# configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_req", "u_ring.status_ack"]
+reason = "ring-domain toggles of the two handshakes, each taken into the core by a two-flop pcd_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_ack", "u_ring.status_req"]
+reason = "core-domain toggles of the two handshakes, each taken into the ring domain by a two-flop pcd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_bundle_*", "u_ring.status_bundle_*"]
+reason = "bundles held while their request is outstanding and loaded on the far side only when the synchronized request differs from the acknowledge"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are put in after placement, so the netlist is compared in functional mode with the shift enable low"
