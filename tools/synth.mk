@@ -1,0 +1,92 @@
+# Synthesis, the run-time SRAM views and the equivalence check of a netlist
+# against the RTL. Included by the top Makefile, which runs from the root.
+
+SYNTH_DIR ?= build/synth
+KIT_DIR ?= build/kit
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB := $(KIT_DIR)/$(SRAM).lib
+SRAM_VIEWS := $(SRAM_LIB) $(KIT_DIR)/$(SRAM).lef
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: synth sram-views eqcheck-synth
+
+# run-time SRAM views
+# The 0.04 ns slew limit on the address and mask pins is taken out of the
+# Liberty, because no cell meets it, and the SDC's limit holds those pins.
+# The LEF gets a gate area on every input, so that antenna repair sees them.
+sram-views: $(SRAM_VIEWS)
+
+$(KIT_DIR)/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@.tmp
+	mv $@.tmp $@
+
+$(KIT_DIR)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.tmp
+	mv $@.tmp $@
+
+# synthesis
+synth: $(SYNTH_DIR)/santee_pcd.v $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_DIR)/santee_pcd.v: tools/synth.tcl $(RTL_FILES) constraints/santee_pcd_func.sdc $(SRAM_LIB)
+	@mkdir -p $(@D)
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SRAM_LIB) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; false; }
+	grep -E '^(Warning|Note: \[FLOW-04[0-6]\]|Note: \[PROOF-001\])' $(SYNTH_DIR)/synth.log || true
+
+# cell count, with logic cells counted as the sign-off size check does:
+# macros apart, buffers and ties aside
+$(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/santee_pcd.v
+	gatesyn counts --lib $(SLOW_LIB) --lib $(SRAM_LIB) --top santee_pcd $< > $(SYNTH_DIR)/counts.txt
+	awk '$$3 ~ /^sky130_fd_sc_hd__/ { cells += $$1 } \
+	     $$3 ~ /__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$$/ { buffers += $$1 } \
+	     $$3 ~ /__conb_/ { ties += $$1 } \
+	     $$3 ~ /__(df|sdf|edf|sedf|dl)[a-z]*_[0-9]+$$/ && $$3 !~ /clkp|dly/ { registers += $$1 } \
+	     $$3 ~ /^sky130_sram_/ { macros += $$1 } \
+	     END { printf "cells        %d\nlogic_cells  %d\nbuffers      %d\nties         %d\nregisters    %d\nmacros       %d\n", \
+	           cells, cells - buffers - ties, buffers, ties, registers, macros }' $(SYNTH_DIR)/counts.txt > $@
+	cat $@
+
+# equivalence of a netlist with the RTL
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real synthesis folder with its inputs in eq/. A stitched netlist
+# (EQ_SCAN=1) is compared with scan_en low and without scan_out, which the
+# RTL ties low.
+NETLIST ?= $(SYNTH_DIR)/santee_pcd.v
+EQ_DIR := $(SYNTH_DIR)/eq
+EQ_SCAN ?= 0
+
+eqcheck-synth: $(NETLIST) $(SRAM_LIB)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)
+	gatesyn ref --top santee_pcd --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
+	    $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
+	    -o $(EQ_DIR)/ref.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+ifeq ($(EQ_SCAN),1)
+	sed -E -e 's/^(\s*)output(\s+\[7:0\])?\s+scan_out\s*;/\1wire\2 scan_out;/' \
+	    -e '/^module santee_pcd/,/\);/ s/\<scan_out\s*,\s*|,\s*scan_out\>//' $(NETLIST) > $(EQ_DIR)/net.v
+else
+	cp $(NETLIST) $(EQ_DIR)/net.v
+endif
+	{ echo "input_paths:"; \
+	  echo "  - ['eq/ref.v', 'eq/ref.v.boxes']"; \
+	  echo "  - ['eq/net.v', 'eq/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'santee_pcd'"; \
+	  echo "verilog_design2_top: 'santee_pcd'"; \
+	  echo "liberty_files: ['$(SLOW_LIB)', '$(abspath $(SRAM_LIB))']"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(filter $(SYNTH_DIR)/santee_pcd.v,$(NETLIST)),echo "hints: ['stages']";) \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'eq/report.json'"; \
+	  echo "log_file: 'eq/eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(SYNTH_DIR)) && eqcheck --config eq/job.yaml
