@@ -51,11 +51,17 @@ module santee_pcd_xcheck_tb;
         scan_en = 1'b0;
         test_mode = 1'b0;
         scan_in = 'x;
-        repeat (6) @(posedge ring_clk);
-        rst_n = 1'b1;
-        ring_rst_n = 1'b1;
         repeat (3) @(posedge ring_clk);
-        repeat (800) begin
+        fork
+            begin
+                repeat (3) @(posedge ring_clk);
+                rst_n = 1'b1;
+                ring_rst_n = 1'b1;
+            end
+        join_none
+
+        // checked inside the reset too, since every control output has a reset value
+        repeat (900) begin
             @(negedge clk);
             if ($isunknown({event0_ready, event1_ready, label0_valid, label1_valid, ring_out_valid})) begin
                 unknown_count++;

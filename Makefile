@@ -1,0 +1,35 @@
+REVISION ?= a
+
+.PHONY: all
+all: place
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+# layout picture and floorplan check, in OpenROAD from the placed DEF
+.PHONY: picture check-floorplan check-placed
+picture: $(LAYOUT_DIR)/santee_pcd-$(REVISION).png
+
+$(LAYOUT_DIR)/santee_pcd-$(REVISION).png: $(LAYOUT_DIR)/santee_pcd.place.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture LAYOUT_DEF=$(abspath $<) PICTURE=$(abspath $@)
+
+CHECK_DEF ?= $(LAYOUT_DIR)/santee_pcd.place.def
+
+check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
+	$(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan LAYOUT_DEF=$(abspath $(CHECK_DEF))
+
+# unconstrained endpoints, names that match nothing, illegal macros and
+# unconnected supplies on the placed design
+PLACED_SDC ?= constraints/santee_pcd_func.sdc
+
+check-placed: $(CHECK_DEF) scripts/check_placed.tcl
+	$(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_placed LAYOUT_DEF=$(abspath $<) \
+	  CHECK_SDC="$(abspath $(PLACED_SDC))" > $(LAYOUT_DIR)/check_placed.log 2>&1 \
+	  || { grep -E 'FAIL|ERROR' $(LAYOUT_DIR)/check_placed.log; false; }
+	@if grep -E 'STA-0366|STA-0367|STA-0368|not found' $(LAYOUT_DIR)/check_placed.log; then \
+	  echo "check_placed: FAIL (a constraint matches nothing)"; false; fi
+	@grep 'check_placed:' $(LAYOUT_DIR)/check_placed.log

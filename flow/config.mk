@@ -1,0 +1,72 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = santee_pcd
+export DESIGN_NICKNAME = santee_pcd
+
+REVISION ?= a
+export REVISION
+export FLOW_VARIANT = $(REVISION)
+
+# kit views
+# The SRAM views are run-time copies made by the build: the Liberty file
+# without the 0.04 ns pin slew limit, and the LEF with antenna gate areas.
+KIT_DIR ?= $(PROJECT_DIR)/build/kit
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export ADDITIONAL_LEFS = $(KIT_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/$(SRAM).lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/santee_pcd_func.sdc
+
+# floorplan, both revisions
+export FLOORPLAN_ASPECT = 1.6
+# Placement repair grew the scan netlist's logic by 16% in the first full
+# pass, and the clock tree and hold repair take a few percent more.
+export FLOORPLAN_LOGIC_GROWTH = 1.20
+export FLOORPLAN_MARGIN = 10.12 10.88
+export MACRO_WEST_OFFSET = 230
+export MACRO_COLUMN_GAP = 60
+export MACRO_CHANNEL = 190
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export SIDE_PIN_SPAN = 620 1400
+export SIDE_PIN_LIMIT = 1750
+export PIN_PITCH = 5.44
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = met4
+
+# floorplan, revision A
+ifeq ($(REVISION),a)
+export FLOORPLAN_UTILIZATION = 43.0
+endif
+
+# floorplan, revision B
+# Revision B keeps revision A's core width and gives up height along the
+# north edge.
+ifeq ($(REVISION),b)
+export FLOORPLAN_UTILIZATION = 48.0
+export FLOORPLAN_WIDTH_UTILIZATION = 43.0
+endif
+
+# place
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_REPORT_METRICS = 1
