@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB) $::env(STAGE_SDC)
 write_def $::env(STAGE_DEF)
+if { [info exists ::env(STAGE_NETLIST)] } {
+  write_verilog $::env(STAGE_NETLIST)
+}
 
 if { [info exists ::env(STAGE_REPORT)] } {
 set report [open $::env(STAGE_REPORT) w]
