@@ -57,6 +57,7 @@ $(LAYOUT_DIR)/santee_pcd.place.def: $(STAMPS)/place.sha $(LAYOUT_DIR)/santee_pcd
 	$(ROUTER_FLOW) do-place
 	$(ROUTER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=3_report \
 	  STAGE_DB=3_place.odb STAGE_SDC=3_place.sdc STAGE_DEF=$(abspath $@) \
+	  STAGE_NETLIST=$(abspath $(LAYOUT_DIR)/santee_pcd.place.v) \
 	  STAGE_REPORT=$(abspath $(LAYOUT_DIR)/santee_pcd.place.rpt)
 
 .PHONY: floorplan place
