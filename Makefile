@@ -33,3 +33,10 @@ check-placed: $(CHECK_DEF) scripts/check_placed.tcl
 	@if grep -E 'STA-0366|STA-0367|STA-0368|not found' $(LAYOUT_DIR)/check_placed.log; then \
 	  echo "check_placed: FAIL (a constraint matches nothing)"; false; fi
 	@grep 'check_placed:' $(LAYOUT_DIR)/check_placed.log
+
+# continuous integration: the function checks, the four-state reset check,
+# synthesis, placement with its checks, equivalence of the placed netlist and
+# the early sign-off of the placed design
+.PHONY: ci
+ci:
+	scripts/ci.sh

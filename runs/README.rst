@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at ss_100C_1v60 with
+5% OCV and 0.35 ns setup uncertainty. Placement figures use ideal clocks and
+wires estimated from placement. Overflow counts global-route edges over the
+adjusted capacity, with free physical tracks in brackets. Every SRAM delay
+rests on the typical-only macro view, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - depth
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - synthesis
+     - 32
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 24,740 cells
+     - `synthesis-depth`_
+   * - S2
+     - synthesis
+     - 48
+     - met by 0.05 (estimate)
+     -
+     -
+     -
+     -
+     - 30,243 cells
+     - `synthesis-depth`_
+   * - P1
+     - detailed placement
+     - 32
+     - +0.825
+     - 0
+     - not run
+     - 1 (1 free)
+     - not run
+     - 42.69%
+     - `placement-a`_
+   * - P2
+     - detailed placement
+     - 48
+     - +1.047
+     - 0
+     - not run
+     - 9 (9 free)
+     - not run
+     - 42.73%
+     - `placement-a`_
+
+.. _synthesis-depth: synthesis-depth.rst
+.. _placement-a: placement-a.rst
