@@ -461,3 +461,12 @@ Scan and test
 With ``test_mode`` = 0 and ``scan_en`` = 0 the block is in functional
 operation, and ``scan_in`` is ignored. ``scan_out`` is driven by the last flop
 of each scan chain once the chains are stitched.
+
+With ``test_mode`` = 1 each reset acts straight from its pin, bypassing its
+synchronizer, so the domain leaves reset in the cycle in which the pin rises
+rather than two cycles later. With ``scan_en`` = 0 the block otherwise works
+as in functional operation, which is how scan capture sees it.
+``test_mode`` must only change while both resets are asserted.
+
+With ``scan_en`` = 1 every flop shifts along its chain and the clock gates
+are open. ``scan_en`` must be 0 whenever ``test_mode`` is 0.
