@@ -5,6 +5,7 @@ all: place
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/scan.mk
 include tools/sim.mk
 
 # layout picture and floorplan check, in OpenROAD from the placed DEF

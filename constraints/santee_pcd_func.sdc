@@ -19,8 +19,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # functional mode: scan shift off, reset synchronizers in use
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow leaves both free, so that its hold repair also covers the
+# shift paths along the chains; sign-off holds them here.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]

@@ -27,6 +27,7 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 
 # constraints
 export SDC_FILE = $(PROJECT_DIR)/constraints/santee_pcd_func.sdc
+export FLOW_SCAN_FREE = 1
 
 # floorplan, both revisions
 export FLOORPLAN_ASPECT = 1.6
@@ -69,4 +70,10 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Chains are stitched once, by revision A's locations. Revision B places the
+# frozen stitched netlist and keeps its chain order.
+ifeq ($(REVISION),a)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+endif
 export SKIP_REPORT_METRICS = 1

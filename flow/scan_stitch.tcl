@@ -4,9 +4,8 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 
 # clock domains
-# Follows each clock pin through buffers and clock gates to the flops. An
-# inverter would put flops on the other edge, which the lockup latch does not
-# allow for, so it stops the script.
+# An inverter in a clock would put its flops on the falling edge, which the
+# lockup latch does not allow for, so it stops the script.
 proc clock_sinks { net } {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -232,4 +231,4 @@ foreach chain $chains {
   lappend lengths [llength $chain]
 }
 puts "Scan stitch: [llength $chains] chains of $lengths flops"
-write_verilog $::env(WORK_HOME)/santee_pcd.scan.v
+write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(WORK_HOME)/santee_pcd.scan.v

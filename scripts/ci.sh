@@ -34,7 +34,7 @@ signoff_step() {
 
 mkdir -p build/ci
 
-step function signoff_step build/signoff-ci-function --only lock,design,bench,mutants
+step function signoff_step build/signoff-ci-function --only lock,design,bench,coverage,mutants
 step reset_four_state make xcheck
 step synthesis make synth
 step placement make place
