@@ -10,7 +10,7 @@ SRAM_VIEWS := $(SRAM_LIB) $(KIT_DIR)/$(SRAM).lef
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth sram-views eqcheck-synth
+.PHONY: synth sram-views equivalence
 
 # run-time SRAM views
 # The 0.04 ns slew limit on the address and mask pins is taken out of the
@@ -60,15 +60,15 @@ NETLIST ?= $(SYNTH_DIR)/santee_pcd.v
 EQ_DIR := $(SYNTH_DIR)/eq
 EQ_SCAN ?= 0
 
-eqcheck-synth: $(NETLIST) $(SRAM_LIB)
+equivalence: $(NETLIST) $(SRAM_LIB)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)
 	gatesyn ref --top santee_pcd --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	    $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
 	    -o $(EQ_DIR)/ref.v --findings $(EQ_DIR)/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 ifeq ($(EQ_SCAN),1)
-	sed -E -e 's/^(\s*)output(\s+\[7:0\])?\s+scan_out\s*;/\1wire\2 scan_out;/' \
-	    -e '/^module santee_pcd/,/\);/ s/\<scan_out\s*,\s*|,\s*scan_out\>//' $(NETLIST) > $(EQ_DIR)/net.v
+	sed -E -e 's/^(\s*)output(\s+\[7:0\])?\s+scan_out\s*;/\1wire\2 scan_out;/' $(NETLIST) \
+	    | sed -E -z 's/(module santee_pcd\s*\([^;]*)(,\s*scan_out\>|\<scan_out\s*,)/\1/' > $(EQ_DIR)/net.v
 else
 	cp $(NETLIST) $(EQ_DIR)/net.v
 endif
