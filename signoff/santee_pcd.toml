@@ -86,3 +86,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are put in after placement, so the netlist is compared in functional mode with the shift enable low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the last scan chain passes from clk to ring_clk; open while clk is low"
+
+# the project's own checks, each planted with a bad input
+[[fault]]
+patch = "tests/faults/unreset_label_valid.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
