@@ -7,6 +7,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/scan.mk
 include tools/sim.mk
+include tools/units.mk
 
 # layout picture and floorplan check, in OpenROAD from the placed DEF
 .PHONY: picture check-floorplan check-placed

@@ -14,7 +14,7 @@ Conventions
 Beam ``b`` is 0 or 1. All core-domain ports are sampled and driven on the
 rising edge of ``clk``. Ring ports belong to ``ring_clk``. A valid/ready
 transfer happens on a rising edge where both are high. ``COMPONENT_DEPTH``
-(written ``N`` below) is 32 unless stated otherwise, and every rule below
+(written ``N`` below) is 48 unless stated otherwise, and every rule below
 holds for any ``N`` from 16 to 48.
 
 Ports

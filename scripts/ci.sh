@@ -36,11 +36,14 @@ mkdir -p build/ci
 
 step function signoff_step build/signoff-ci-function --only lock,design,bench,coverage,mutants
 step reset_four_state make xcheck
+step unit_benches make units
 step synthesis make synth
 step placement make place
 step floorplan_targets make check-floorplan
 step placed_design make check-placed
-step equivalence make equivalence NETLIST=build/layout-a/santee_pcd.place.v
+step scan_chains make check-chains
+step scan_flush make scan-flush
+step equivalence make equivalence NETLIST=build/layout-a/santee_pcd.place.v EQ_SCAN=1
 step early_signoff signoff_step build/signoff-ci-early --early build/layout-a/santee_pcd.place.def
 
 echo
