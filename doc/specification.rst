@@ -13,8 +13,10 @@ beam's labeled-bin stream. A register ring on its own clock sets thresholds
 and window offsets and reads the background state back.
 
 The block is one flat level, ``santee_pcd``, on sky130hd at 82 MHz. It holds
-eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 37,000 cells at
-``COMPONENT_DEPTH`` = 32, of which the component tables take about a third.
+eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The plan estimated about
+37,000 cells at ``COMPONENT_DEPTH`` = 32. Synthesis gave 24,740 cells there,
+so the depth was set to 48, the top of its accepted range, which gives 30,243
+(runs S1 and S2).
 Two outlines are built from one frozen netlist: revision A at 43% utilization
 and revision B at 48%, with a strip given up along the north edge.
 
@@ -45,8 +47,8 @@ beam on columns no shorter than the minimum derived below.
 Units
 -----
 
-The top ``santee_pcd`` only connects units. ``COMPONENT_DEPTH`` (planned 32,
-legal 16 to 48) is a default in the RTL and is never overridden.
+The top ``santee_pcd`` only connects units. ``COMPONENT_DEPTH`` (48, legal 16
+to 48) is a default in the RTL and is never overridden.
 
 =======================  ==================================  ===================================
 module                   instances                           function
@@ -197,7 +199,8 @@ the first compare, and stays constant for the sweep.
 
 During the sweep the mean is updated with a shift, only for bins with
 D(h) <= T. A counter records how many bins qualified, and if fewer than 256
-did, the mean is raised once toward T at the column end. A broad return that
+did, the mean is raised once toward T + 1 at the column end, rounded up, so
+the threshold climbs even with ``K`` and ``FLOOR`` at 0. A broad return that
 is clipped at the threshold therefore never enters the mean. The arithmetic
 is given in *Santee-PCD interface*, section "Background threshold".
 
@@ -486,9 +489,9 @@ go metastable in functional operation. Reset synchronizers are bypassed by
 stitching.
 
 Clocks are gated by ``pcd_clock_gate`` with its test enable from ``scan_en``.
-There is one gate per component-table entry and one each for the sweep, each
-tracker and each binner's pipeline, which is ``COMPONENT_DEPTH`` + 5 gates
-(37 at depth 32). The enable is latched while the clock is low, so it must
+There is one gate per component-table entry of each beam and one each for the
+sweep, each tracker and each binner's pipeline, which is 2 x
+``COMPONENT_DEPTH`` + 5 gates (101 at depth 48). The enable is latched while the clock is low, so it must
 come from logic of the same clock.
 
 Sign-off
