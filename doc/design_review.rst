@@ -3,7 +3,8 @@ Santee-PCD design review
 
 The plan was reviewed against the requirements before design work, and each
 finding below was shown by a failing case. Findings 13 to 16 come from a
-second review of the revised plan. Bench runs are named by their ``+test``
+second review of the revised plan, and 17 and 18 from the reference model
+written for the bench. Bench runs are named by their ``+test``
 argument.
 
 .. list-table::
@@ -132,5 +133,18 @@ argument.
        surface.
      - serious
      - A 20-bit count and a 10-bit span, both saturating, merges included.
-     - unit test of ``pcd_component_table``, because the bench cannot reach
-       saturation in its time budget
+     - unit bench of the grower and component table (``make units``),
+       because the top-level bench cannot reach saturation in its time budget
+   * - 17
+     - With ``K`` and ``FLOOR`` at 0 the threshold is 0, and a release toward
+       T left the mean, and so the threshold, at 0 for good.
+     - moderate
+     - The release aims at T + 1 and rounds up, so the threshold climbs by
+       about one every 13 columns even then.
+     - ``+test=background`` (``K`` and ``FLOOR`` at 0 through a core reset)
+   * - 18
+     - A component created in a sweep that absorbed an older one kept the
+       older span and missed the current column.
+     - moderate
+     - A component stops counting as new when it absorbs one that is not new.
+     - ``+test=labels``, unit bench of the grower
