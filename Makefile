@@ -29,7 +29,7 @@ PLACED_SDC ?= constraints/santee_pcd_func.sdc
 
 check-placed: $(CHECK_DEF) scripts/check_placed.tcl
 	$(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
-	  RUN_LOG_NAME_STEM=check_placed LAYOUT_DEF=$(abspath $<) \
+	  RUN_LOG_NAME_STEM=check_placed LAYOUT_DEF=$(abspath $<) FLOW_SCAN_FREE=0 \
 	  CHECK_SDC="$(abspath $(PLACED_SDC))" > $(LAYOUT_DIR)/check_placed.log 2>&1 \
 	  || { grep -E 'FAIL|ERROR' $(LAYOUT_DIR)/check_placed.log; false; }
 	@if grep -E 'STA-0366|STA-0367|STA-0368|not found' $(LAYOUT_DIR)/check_placed.log; then \

@@ -21,7 +21,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 # functional mode: scan shift off, reset synchronizers in use
 # The layout flow leaves both free, so that its hold repair also covers the
 # shift paths along the chains; sign-off holds them here.
-if {![info exists ::env(FLOW_SCAN_FREE)]} {
+if {![info exists ::env(FLOW_SCAN_FREE)] || !$::env(FLOW_SCAN_FREE)} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }

@@ -218,6 +218,9 @@ foreach chain $chains {
   incr index
 }
 
+# supplies of the new buffers and the lockup latch
+global_connect
+
 # chain file and netlist
 set chain_file [open $::env(WORK_HOME)/scan_chains.txt w]
 puts $chain_file "chain position instance cell clock"

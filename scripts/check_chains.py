@@ -5,8 +5,8 @@ import sys
 CHAIN_COUNT = 8
 LENGTH_SPREAD = 0.05
 
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv)\w*_\d+$")
+BUFFER = re.compile(r"__(buf(?!inv)|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|bufinv)\w*_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 LOCKUP = re.compile(r"__dlxtn_\d+$")
 SCAN_FLOP = re.compile(r"__s(e)?df\w*_\d+$")

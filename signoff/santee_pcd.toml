@@ -51,6 +51,14 @@ name = "ring_out*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
+# The chains stay connected in func, so the scan ports keep the shift budget
+# (40%) of the core period there, as the SDC gives them.
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 4.88]
+output_ns = [0.0, 4.88]
+
 # resets
 [[crossing]]
 scheme = "reset"
