@@ -9,13 +9,19 @@ include tools/scan.mk
 include tools/sim.mk
 include tools/units.mk
 
-# layout picture and floorplan check, in OpenROAD from the placed DEF
-.PHONY: picture check-floorplan check-placed
+# layout pictures, in OpenROAD from the placed and the final DEF, and the
+# floorplan check
+.PHONY: picture picture-final check-floorplan check-placed
 picture: $(LAYOUT_DIR)/santee_pcd-$(REVISION).png
+picture-final: $(LAYOUT_DIR)/santee_pcd-$(REVISION).final.png
 
 $(LAYOUT_DIR)/santee_pcd-$(REVISION).png: $(LAYOUT_DIR)/santee_pcd.place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture LAYOUT_DEF=$(abspath $<) PICTURE=$(abspath $@)
+
+$(LAYOUT_DIR)/santee_pcd-$(REVISION).final.png: $(LAYOUT_DIR)/santee_pcd.final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_final LAYOUT_DEF=$(abspath $<) PICTURE=$(abspath $@) PICTURE_ROUTED=1
 
 CHECK_DEF ?= $(LAYOUT_DIR)/santee_pcd.place.def
 

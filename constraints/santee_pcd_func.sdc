@@ -69,8 +69,12 @@ set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 set scan_budget [expr {0.4 * 12.2}]
 set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+# Chain 7 ends on the ring flops, behind its lockup latch, so its output
+# counts from ring_clk.
+set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$ring_edge -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # Both resets are asynchronous and released through their own synchronizer,

@@ -77,3 +77,26 @@ ifeq ($(REVISION),a)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 endif
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# Timing is repaired in the hook after the tree, once the port budgets follow
+# it. The flow unsets SDC_FILE before this stage, so the hook reads the SDC
+# under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts_plain.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# global route
+# Layer adjustments are set in the hook, where the placer does not read them.
+# Antennas are repaired in the hook, with a margin on the ratios.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+
+# finish
+export USE_FILL = 1
