@@ -6,6 +6,7 @@ LAYOUT_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/sky130hd/santee_pcd/$(REVISION)
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs/sky130hd/santee_pcd/$(REVISION)
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/sky130hd/santee_pcd/$(REVISION)
 STAMPS := $(LAYOUT_DIR)/stamps
 LAYOUT_SRAM_VIEWS := $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
@@ -64,3 +65,98 @@ $(LAYOUT_DIR)/santee_pcd.place.def: $(STAMPS)/place.sha $(LAYOUT_DIR)/santee_pcd
 .PHONY: floorplan place
 floorplan: $(LAYOUT_DIR)/santee_pcd.floorplan.def
 place: $(LAYOUT_DIR)/santee_pcd.place.def
+
+# Each stage after placement writes its DEF and a report of slack by corner,
+# utilization and, once routed, wire length and antennas: STAGE, DB, SDC,
+# PARASITICS.
+define stage_files
+	$(ROUTER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_def \
+	  STAGE_DB=$(2) STAGE_SDC=$(3) STAGE_DEF=$(abspath $(LAYOUT_DIR)/santee_pcd.$(1).def)
+	$(ROUTER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/layout_report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+	  STAGE_DB=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) \
+	  STAGE_REPORT=$(abspath $(LAYOUT_DIR)/santee_pcd.$(1).rpt)
+	cat $(LAYOUT_DIR)/santee_pcd.$(1).rpt
+endef
+
+CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/padding.tcl flow/post_cts_plain.tcl \
+  flow/stage_report.tcl flow/layout_report.tcl
+GRT_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/padding.tcl flow/global_route.tcl \
+  flow/antennas.tcl flow/layout_report.tcl
+ROUTE_INPUTS := $(STAMPS)/grt.sha flow/config.mk flow/decap.tcl flow/stage_report.tcl \
+  flow/layout_report.tcl
+FINISH_INPUTS := $(STAMPS)/route.sha flow/config.mk flow/stage_report.tcl flow/layout_report.tcl
+GDS_INPUTS := $(STAMPS)/finish.sha flow/gds_pins.py tools/pnr.mk
+
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/grt.sha: $(GRT_INPUTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/finish.sha: $(FINISH_INPUTS) FORCE
+	$(content_stamp)
+
+$(STAMPS)/gds.sha: $(GDS_INPUTS) FORCE
+	$(content_stamp)
+
+# cts: clock tree, then timing repair in the post-tree hook
+$(LAYOUT_DIR)/santee_pcd.cts.def: $(STAMPS)/cts.sha $(LAYOUT_DIR)/santee_pcd.place.def
+	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_LOGS)/4_*
+	$(ROUTER_FLOW) do-cts
+	$(call stage_files,cts,4_cts.odb,4_cts.sdc,placement)
+
+# global route, with repair and antenna diodes; judged before detailed routing
+$(LAYOUT_DIR)/santee_pcd.grt.rpt: $(STAMPS)/grt.sha $(LAYOUT_DIR)/santee_pcd.cts.def
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_LOGS)/5_* $(LAYOUT_RESULTS)/route.guide \
+	  $(LAYOUT_REPORTS)/congestion*.rpt $(LAYOUT_REPORTS)/*antennas.log $(LAYOUT_REPORTS)/5_route_drc.rpt*
+	$(ROUTER_FLOW) do-5_1_grt
+	$(ROUTER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/layout_report.tcl RUN_LOG_NAME_STEM=grt_report \
+	  STAGE_DB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_PARASITICS=global_routing \
+	  STAGE_REPORT=$(abspath $@)
+	sed -n '/GRT-0096/,/^Total/p' $(LAYOUT_LOGS)/5_1_grt.log
+	grep 'GRT-9010' $(LAYOUT_LOGS)/5_1_grt.log | tail -1
+	cat $@
+
+# route: decap, detailed route, filler cells
+$(LAYOUT_DIR)/santee_pcd.route.def: $(STAMPS)/route.sha $(LAYOUT_DIR)/santee_pcd.grt.rpt
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* \
+	  $(LAYOUT_LOGS)/5_2_* $(LAYOUT_LOGS)/5_3_*
+	$(ROUTER_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_files,route,5_route.odb,5_route.sdc,extracted)
+	test -f $(LAYOUT_REPORTS)/5_route_drc.rpt
+	@echo "router violations: $$(grep -c '^violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt)"
+
+# finish: metal fill and the final report
+$(LAYOUT_DIR)/santee_pcd.final.def: $(STAMPS)/finish.sha $(LAYOUT_DIR)/santee_pcd.route.def
+	rm -f $(LAYOUT_RESULTS)/6_* $(LAYOUT_LOGS)/6_*
+	$(ROUTER_FLOW) do-finish
+	$(call stage_files,final,6_final.odb,6_final.sdc,extracted)
+
+# gds: KLayout's merge, then pin shapes copied to drawing
+# The platform's layer map has no fill layers, and the merge would put the
+# metal fill and the soft blockages on numbers of its own. The copy maps the
+# fill to the kit's fill layers and leaves the blockages out.
+$(LAYOUT_DIR)/kit/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt tools/pnr.mk
+	@mkdir -p $(@D)
+	sed -E -e "s#<layer-map>layer_map\('#<layer-map>layer_map('met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';'#" \
+	  -e "s#<produce-placement-blockages>true#<produce-placement-blockages>false#" $< > $@.tmp
+	grep -q "met5.FILL : 59/28" $@.tmp
+	grep -q "<produce-placement-blockages>false" $@.tmp
+	mv $@.tmp $@
+
+$(LAYOUT_DIR)/santee_pcd.gds: $(STAMPS)/gds.sha $(LAYOUT_DIR)/santee_pcd.final.def $(LAYOUT_DIR)/kit/sky130hd.lyt
+	rm -f $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_1_merged.gds
+	$(ROUTER_FLOW) do-gds KLAYOUT_TECH_FILE=$(abspath $(LAYOUT_DIR)/kit/sky130hd.lyt)
+	klayout -zz -rd input=$(LAYOUT_RESULTS)/6_final.gds -rd output=$(abspath $(LAYOUT_DIR))/santee_pcd.tmp.gds \
+	  -r flow/gds_pins.py
+	mv $(LAYOUT_DIR)/santee_pcd.tmp.gds $@
+
+.PHONY: cts global-route route finish gds
+cts: $(LAYOUT_DIR)/santee_pcd.cts.def
+global-route: $(LAYOUT_DIR)/santee_pcd.grt.rpt
+route: $(LAYOUT_DIR)/santee_pcd.route.def
+finish: $(LAYOUT_DIR)/santee_pcd.final.def
+gds: $(LAYOUT_DIR)/santee_pcd.gds
