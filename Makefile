@@ -48,3 +48,19 @@ check-placed: $(CHECK_DEF) scripts/check_placed.tcl
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# clock insertion delay and skew, from each clock port to every register,
+# latch and SRAM clock pin, at ss with OCV; CLOCK_SPEF gives extracted wires
+CLOCK_DEF ?= $(LAYOUT_DIR)/santee_pcd.final.def
+CLOCK_SPEF ?=
+CLOCK_CHECK = openroad -exit -no_init -threads 4 scripts/clock_insertion.tcl
+
+.PHONY: clock-check clock-check-bad
+clock-check: $(CLOCK_DEF) scripts/clock_insertion.tcl
+	LAYOUT_DEF=$(abspath $(CLOCK_DEF)) LAYOUT_SPEF=$(CLOCK_SPEF) KIT_DIR=$(abspath $(KIT_DIR)) $(CLOCK_CHECK)
+
+# every clock buffer at its smallest size: the check must fail
+clock-check-bad: $(CLOCK_DEF) scripts/clock_insertion.tcl tests/clock_downsize.tcl
+	LAYOUT_DEF=$(abspath $(CLOCK_DEF)) BAD_DEF=$(abspath $(LAYOUT_DIR)/clock_bad.def) KIT_DIR=$(abspath $(KIT_DIR)) \
+	  openroad -exit -no_init -threads 4 tests/clock_downsize.tcl
+	! LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/clock_bad.def) KIT_DIR=$(abspath $(KIT_DIR)) $(CLOCK_CHECK)

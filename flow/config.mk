@@ -84,8 +84,11 @@ export SKIP_REPORT_METRICS = 1
 # under a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SDC_FILE = $(SDC_FILE)
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts_plain.tcl
+# The trunk, the gate copies and the balance step are scripted; the tree
+# builder then works only on the tap nets and ring_clk.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_MAX_SKEW = 0.2
 export HOLD_SLACK_MARGIN = 0.15
 
 # global route

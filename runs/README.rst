@@ -60,6 +60,48 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - not run
      - 42.73%
      - `placement-a`_
+   * - C1
+     - clock tree (designed trunk)
+     - 48
+     - -0.03
+     - -0.03
+     - +0.15
+     -
+     -
+     - clk insertion 5.82 ns
+     - `clock-a`_
+   * - R1
+     - GDS
+     - 48
+     - -4.98
+     - -4.98
+     - -0.66 (ss)
+     - 111 (111 free)
+     - 0
+     - 43.05%
+     - `route-a`_
+   * - R2
+     - GDS
+     - 48
+     - +1.052
+     - 0
+     - +0.126 (ff)
+     - 111 (111 free)
+     - 0
+     - 42.95%
+     - `route-a`_
+   * - C2
+     - GDS
+     - 48
+     - +1.356
+     - 0
+     - +0.149 (ff)
+     - not recorded
+     - 0
+     - 43.06%, clk insertion 3.22 ns
+     - `clock-a`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst
+.. _clock-a: clock-a.rst
+.. _route-a: route-a.rst

@@ -2,6 +2,8 @@
 set ::clock_tree_built 1
 source $::env(CLOCK_SDC_FILE)
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,74 @@
+Clock tree, revision A
+======================
+
+The plan asks for at most 3.5 ns from the ``clk`` pin, driving cell
+included, to every register and SRAM clock pin at ss with OCV. The
+project's clock script (``make clock-check``) measures exactly that, and
+also ``ring_clk``. Figures here are on the routed layouts with wires
+estimated from placement. Extracted wires come with the sign-off run.
+
+Run C1 was the first designed trunk: a root buffer at the port between
+macro columns 2 and 3, a hub at the spine, arms to six spine taps and a
+branch through each macro gap, with the tree builder on the tap nets and on
+the 101 gated nets. It missed the cap by 2.3 ns::
+
+    clk: insertion max 5.823 ns at u_grower.u_components1.g_entry[46].survivor_q[5]
+    clk: skew 3.369 ns
+
+The worst path spent 1.96 ns from the port to the arms, 1.2 ns in three
+tree levels ahead of the gate and 1.5 ns in three levels behind it. The
+cause was placement: the flops of one component-table entry spread over
+about 450 x 500 um, because the shared write buses and read multiplexers
+pull them apart, so each gate needed a deep tree of its own.
+
+Run R2 used the tree builder alone from the port as a reference. The
+timer's latency report gave 3.25 ns, but the project's script, which adds
+the 5% late derate and the driving cell, gave 3.70 ns, still over the cap.
+
+Run C2 fixed the cause. Before the tree, each gate whose flops spread wider
+than 150 um is copied once for every group of at most 20 nearby flops, and
+the copy is placed at the group's centre (704 copies of the 101 gates, each
+with the original's enable and test enable). The trunk was shortened to
+inverting stages of ``clkinv_16``, taps are placed by equal sink count
+rather than equal pitch, and a balance step after the tree delays early
+taps, because the tree builder balances each tap net on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk max (ns)
+     - clk min (ns)
+     - clk skew (ns)
+     - ring_clk max (ns)
+     - setup WNS ss (ns)
+     - hold WNS ff (ns)
+   * - C1 (placed)
+     - 5.823
+     - 2.454
+     - 3.369
+     - 1.499
+     - -0.03
+     - 
+   * - R2 (plain tree, routed)
+     - 3.702
+     - 3.433
+     - 0.268
+     - 1.162
+     - +1.052
+     - +0.126
+   * - C2 (routed)
+     - 3.222
+     - 2.811
+     - 0.410
+     - 1.785
+     - +1.356
+     - +0.149
+
+C2 is the flow's tree from now on. Its gate copies make the stand-alone
+equivalence check of the routed netlist inconclusive, because that checker
+pairs no copy with a register of the RTL. The placed netlist, before the
+copies, proves equivalent, and the sign-off command's own equivalence
+check compares clock gates as enables. The clock script failed once on a
+layout with every clock buffer at its smallest size (``make
+clock-check-bad``: ``clk`` 25.8 ns, ``ring_clk`` 6.0 ns).
