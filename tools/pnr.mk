@@ -1,5 +1,5 @@
 REVISION ?= a
-LAYOUT_DIR := build/layout-$(REVISION)
+LAYOUT_DIR ?= build/layout-$(REVISION)
 LAYOUT_NETLIST ?= build/synth/santee_pcd.v
 KIT_DIR ?= build/kit
 LAYOUT_CORES ?= 4
@@ -78,7 +78,8 @@ define stage_files
 	cat $(LAYOUT_DIR)/santee_pcd.$(1).rpt
 endef
 
-CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/padding.tcl flow/post_cts_plain.tcl \
+CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/padding.tcl flow/clock_trunk.tcl flow/clock_gate_clone.tcl \
+  flow/clock_balance.tcl flow/post_cts.tcl \
   flow/stage_report.tcl flow/layout_report.tcl
 GRT_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/padding.tcl flow/global_route.tcl \
   flow/antennas.tcl flow/layout_report.tcl
