@@ -6,5 +6,6 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
