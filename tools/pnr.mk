@@ -79,7 +79,7 @@ define stage_files
 endef
 
 CTS_INPUTS := $(STAMPS)/place.sha flow/config.mk flow/padding.tcl flow/clock_trunk.tcl flow/clock_gate_clone.tcl \
-  flow/clock_balance.tcl flow/post_cts.tcl \
+  flow/clock_balance.tcl flow/post_cts.tcl flow/port_buffers.tcl \
   flow/stage_report.tcl flow/layout_report.tcl
 GRT_INPUTS := $(STAMPS)/cts.sha flow/config.mk flow/padding.tcl flow/global_route.tcl \
   flow/antennas.tcl flow/layout_report.tcl
