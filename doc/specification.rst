@@ -528,3 +528,22 @@ the lower of the two beams' ratios of event words accepted to cycles with
 command holds it to 1.0000 as a goal. A miss stands in ``signoff/pending``
 under a key without a colon until it is met, and a check that cannot run
 fails.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``0d0cf2d`` (``COMPONENT_DEPTH`` = 48), after
+the first full sign-off run of revision A called for no RTL change. The
+outline of both revisions is derived from that netlist. A later RTL change
+needs a reason from a report, a review finding or a failing test, and it
+reopens the outline derivation.
+
+At freeze the routed layout of revision A (run C2) holds 530,549 um2 of
+standard cells and 69,918 um2 of taps (55,881 cells) besides the macros'
+2,276,308 um2, on a core of 3,263.24 x 2,040.00 um (die 3,283.48 x
+2,061.76 um, 6.770 mm2), which is 43.2% at 1.60:1. Taps take 1.60% of the
+area outside the macros. Revision B keeps the width, and solving
+(530,549 + 2,276,308 + 0.0160 x (A - 2,276,308)) / A = 0.48 gives a core of
+5.970 mm2, a height of about 1,829.6 um, a strip of about 210 um and an
+aspect of 1.78:1. Revision B has not been placed yet, so these figures wait
+for its own tap count.
