@@ -10,7 +10,7 @@ read_def $::env(LAYOUT_DEF)
 # A routed one shows its signal and clock wiring by layer, without the supply
 # grid, the metal fill and the filler cells.
 if { [info exists ::env(PICTURE_ROUTED)] } {
-  save_image -width 1600 \
+  save_image -width 800 \
     -display_option {Layers/* true} \
     -display_option {Nets/* true} \
     -display_option {Nets/Power false} \
