@@ -64,3 +64,9 @@ clock-check-bad: $(CLOCK_DEF) scripts/clock_insertion.tcl tests/clock_downsize.t
 	LAYOUT_DEF=$(abspath $(CLOCK_DEF)) BAD_DEF=$(abspath $(LAYOUT_DIR)/clock_bad.def) KIT_DIR=$(abspath $(KIT_DIR)) \
 	  openroad -exit -no_init -threads 4 tests/clock_downsize.tcl
 	! LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/clock_bad.def) KIT_DIR=$(abspath $(KIT_DIR)) $(CLOCK_CHECK)
+
+# revision B keeps the west, east and south pins of revision A and moves the
+# north pins together with the edge
+.PHONY: compare-pins
+compare-pins: build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def scripts/compare_pins.py
+	python3 scripts/compare_pins.py build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def

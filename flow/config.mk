@@ -62,7 +62,19 @@ endif
 # north edge.
 ifeq ($(REVISION),b)
 export FLOORPLAN_UTILIZATION = 48.0
-export FLOORPLAN_WIDTH_UTILIZATION = 43.0
+endif
+
+# outline, frozen with the RTL
+# Both revisions share revision A's core width, so the west, east and south
+# pins stay in place. Revision A's height is its 43% outline at freeze, and
+# revision B's comes from the routed cell and tap area of revision A with
+# taps scaled to B's free area (48.0%).
+export FLOORPLAN_CORE_WIDTH = 3263.24
+ifeq ($(REVISION),a)
+export FLOORPLAN_CORE_HEIGHT = 2040.00
+endif
+ifeq ($(REVISION),b)
+export FLOORPLAN_CORE_HEIGHT = 1827.84
 endif
 
 # place

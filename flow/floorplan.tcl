@@ -53,7 +53,11 @@ if { [info exists ::env(FLOORPLAN_CORE_WIDTH)] } {
   set core_width [expr {sqrt($core_area * $::env(FLOORPLAN_ASPECT))}]
 }
 set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+if { [info exists ::env(FLOORPLAN_CORE_HEIGHT)] } {
+  set core_height [expr {round($::env(FLOORPLAN_CORE_HEIGHT) / $row_height) * $row_height}]
+} else {
+  set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+}
 
 lassign $::env(FLOORPLAN_MARGIN) margin_x margin_y
 set margin_x [expr {round($margin_x / $site_width) * $site_width}]
