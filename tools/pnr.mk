@@ -1,6 +1,11 @@
 REVISION ?= a
 LAYOUT_DIR ?= build/layout-$(REVISION)
+# Revision B places revision A's stitched netlist, chain order included.
+ifeq ($(REVISION),b)
+LAYOUT_NETLIST ?= build/layout-a/santee_pcd.scan.v
+else
 LAYOUT_NETLIST ?= build/synth/santee_pcd.v
+endif
 KIT_DIR ?= build/kit
 LAYOUT_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -161,3 +166,9 @@ global-route: $(LAYOUT_DIR)/santee_pcd.grt.rpt
 route: $(LAYOUT_DIR)/santee_pcd.route.def
 finish: $(LAYOUT_DIR)/santee_pcd.final.def
 gds: $(LAYOUT_DIR)/santee_pcd.gds
+
+# revision B's input is revision A's stitched netlist
+ifeq ($(REVISION),b)
+build/layout-a/santee_pcd.scan.v:
+	$(MAKE) place REVISION=a
+endif
