@@ -4,8 +4,8 @@ set dbu [$block getDbUnitsPerMicron]
 # A gate whose registers spread wider than clone_span (um) gets a copy for
 # each group of at most clone_size registers within clone_span. Every copy
 # shares CLK, GATE and SCE with the original, so the function stays the same.
-set clone_span 150
-set clone_size 20
+set clone_span 60
+set clone_size 8
 
 proc pin_location { iterm } {
   lassign [$iterm getAvgXY] found x y

@@ -100,8 +100,50 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - 0
      - 43.06%, clk insertion 3.22 ns
      - `clock-a`_
+   * - S-A1
+     - sign-off (on R2)
+     - 48
+     - +1.159
+     - 0
+     - +0.112 (ff)
+     -
+     - 0
+     - 42.95%
+     - `signoff-a`_
+   * - S-A2
+     - sign-off (on C2)
+     - 48
+     - see record
+     -
+     -
+     -
+     - see record
+     -
+     - `signoff-a`_
+   * - B2
+     - GDS, revision B
+     - 48
+     - +1.447
+     - 0
+     - +0.155 (ff)
+     - not recorded
+     - 0
+     - 48.23%
+     - `route-b`_
+   * - C4
+     - GDS, clocks check
+     - 48
+     - +1.301
+     - 0
+     - +0.148 (ff)
+     - not recorded
+     - 0
+     - clk insertion 2.79 ns, tt slew 120 ps
+     - `clock-a`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst
 .. _clock-a: clock-a.rst
 .. _route-a: route-a.rst
+.. _signoff-a: signoff-a.rst
+.. _route-b: route-b.rst

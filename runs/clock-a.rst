@@ -72,3 +72,57 @@ copies, proves equivalent, and the sign-off command's own equivalence
 check compares clock gates as enables. The clock script failed once on a
 layout with every clock buffer at its smallest size (``make
 clock-check-bad``: ``clk`` 25.8 ns, ``ring_clk`` 6.0 ns).
+
+The whole sign-off run S-A2 on C2 then failed the command's clock-pin slew
+limit at the typical corner (150 ps)::
+
+    fail slew/func/tt_025C_1v80: 327.98 ps (at most 150), u_grower.u_components0.g_entry[18].span_q[6]$_DFF_PP0_/CLK; 3525 of 9007 pins over
+
+A gate copy drove its up to 20 flops directly over up to 150 um, which is
+more than an ``sdlclkp_4`` drives within 150 ps. Smaller groups lower the
+load of each copy. Groups of at most 10 flops within 80 um (run C3) left 54
+pins at up to 172 ps, and groups of at most 8 within 60 um (run C4) are the
+flow's setting now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - group limit
+     - clk max (ns)
+     - clk skew (ns)
+     - tt clock-pin slew, worst (ps)
+     - pins over 150 ps
+   * - C2
+     - 20 within 150 um
+     - 3.222
+     - 0.410
+     - 328
+     - 3,525
+   * - C3
+     - 10 within 80 um
+     - 3.168
+     - 0.469
+     - 172
+     - 54
+   * - C4
+     - 8 within 60 um
+     - 3.068
+     - 0.506
+     - 120
+     - 0
+
+C4 passed the command's clock checks on their own (16 of 16 items,
+clock-pin slew 120 ps at tt, register clock skew 0.421 ns, port skew
+0.203 ns). With the parasitics that this run extracted, the project's clock
+script gives::
+
+    clk: insertion max 2.794 ns at u_grower.u_components1.g_entry[21].low_q[5]$_DFF_PP0_/CLK
+    clk: skew 0.443 ns
+    PASS clk: insertion 2.794 ns within the cap of 3.50 ns
+    PASS ring_clk: insertion 1.653 ns within the cap of 3.50 ns
+
+C4 has 2,797 clock cells on ``clk`` (trunk, gate copies, tree and balance
+delays) against 1,525 in C2. Its timing from the flow's extraction is
+setup +1.301 ns at ss and hold +0.148 ns at ff. No whole sign-off run has
+been made on C4 yet.

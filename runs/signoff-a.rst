@@ -55,3 +55,57 @@ script, which also counts the SRAM clock pins and the driving cell, gave
 3.70 ns on R2, over the cap, which is why the designed trunk (run C2)
 replaced the plain tree before the next sign-off run. The SRAM timing and
 power rest on its typical-only view and are estimates.
+
+Sign-off run S-A2 took the routed layout C2 (designed trunk, gate copies of
+up to 20 flops) through every check in 57 minutes on eight cores. Every
+check passed but one::
+
+    PASS  slack        45 of 45 items passed, 1008 s
+    PASS  electrical   19 of 19 items passed, 908 s
+    PASS  drc          3 of 3 items passed, 3426 s
+    PASS  lvs          10 of 10 items passed, 2054 s
+    FAIL  clocks       14 of 16 items passed, 1194 s
+            fail slew/func/tt_025C_1v80: 327.98 ps (at most 150), u_grower.u_components0.g_entry[18].span_q[6]$_DFF_PP0_/CLK; 3525 of 9007 pins over
+    SIGNOFF FAIL santee_pcd-a (not signed off): 29 passed; failed: clocks
+
+The clock record gives the cause and the smaller gate groups that followed.
+Its figures were recorded in ``runs/signoff.csv`` (``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S-A1 (R2)
+     - S-A2 (C2)
+   * - setup slack, func / shift, ss (ns)
+     - +1.159 / +2.214
+     - +1.901 / +2.606
+   * - hold slack, func, ff (ns)
+     - +0.112
+     - +0.142
+   * - clock arrival at registers, clk / ring_clk, ss (ns)
+     - 3.236 / 1.005
+     - 2.677 / 1.482
+   * - clock skew, port skew (ns)
+     -
+     - 0.419, 0.195
+   * - clock-pin slew at tt (ps)
+     -
+     - 328 (limit 150)
+   * - utilization
+     - 42.95%
+     - 43.21%
+   * - power, workload (mW)
+     - 92.3
+     - 98.6, of which 68.5 in the SRAMs (estimate)
+   * - static IR drop, worst rail
+     - 0.145%
+     - 0.145% (2.61 mV)
+   * - router violations, DRC markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+
+With the extracted parasitics of S-A2, the project's clock script gave
+3.222 ns on C2 with wires estimated from placement. Its figure with the
+extracted SPEF was not taken on C2, because the layout folder had already
+moved on to C4 when the SPEF was read.

@@ -10,32 +10,38 @@ register ring on its own clock sets thresholds and window offsets. The block
 is one flat level, `santee_pcd`, on sky130hd at 82 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![revision A after routing (run C2)](doc/images/routed-a.png)
+![revision A after routing (run C4)](doc/images/routed-a.png)
 
-**Status: not signed off.** Revision A has been routed and taken through
-the whole sign-off command (run S-A1 on the routed layout R2, then S-A2 on
-C2, the current flow). Revision B has been floorplanned only, so neither
-revision B nor its equivalence with revision A has been built or checked.
-Open items stand in `signoff/pending` and in the runs' records.
+**Status: not signed off.** Revision A went through the whole sign-off
+command twice. The second run (S-A2, on the routed layout C2) passed 29
+checks, DRC and LVS among them, and failed one: the clock-pin slew at the
+typical corner, because each clock gate copy drove up to 20 flops. The flow
+now copies gates for groups of at most 8 flops (run C4), which has been
+held only to the command's clock checks, not yet to a whole run. Revision B
+is routed (run B2) with every pin where it must be, but has not been
+through the sign-off command, and its equivalence with revision A has not
+been run. Open items stand in `signoff/pending` and in the runs' records.
 
 The RTL is frozen at commit `0d0cf2d`.
 
 ## Targets
 
-| target | specification | measured, revision A | run |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.35 ns uncertainty | 12.2 ns | setup slack +1.159 ns (func), +2.214 ns (shift) | S-A1 |
-| hold, ff -40 C 1.95 V | met | +0.112 ns | S-A1 |
-| sustained rate | 1.0 event per cycle per beam | 1.0000 (bench workload) | S-A1 |
-| cells | about 37,000 | 30,243 at `COMPONENT_DEPTH` 48 | S2 |
-| clock insertion, clk pin to every register and SRAM clock pin, ss with OCV | at most 3.5 ns | 3.222 ns clk, 1.783 ns ring_clk (placement-estimated wires) | C2 |
-| utilization, revision A | 43% | 43.21% routed (command: 42.95% on R2) | C2, S-A1 |
-| aspect, revision A | about 1.6:1 | 1.60:1, core 3263 x 2040 um | C2 |
-| utilization, revision B | 48% | not built | |
-| static IR drop, 4 mW per SRAM | at most 3% per rail | 0.145% (2.61 mV) | S-A1 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | S-A1 |
-| coverage, lines and branches | 90% | 99.2%, 98.6% | S-A1 |
-| mutants, all and control | 85%, 70% | 90%, 80% | S-A1 |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.35 ns uncertainty | 12.2 ns | setup slack +1.901 ns (func), +2.606 ns (shift) | S-A2 |
+| hold, ff -40 C 1.95 V | met | +0.142 ns | S-A2 |
+| sustained rate | 1.0 event per cycle per beam | 1.0000 (bench workload) | S-A2 |
+| cells | about 37,000 | 30,243 at `COMPONENT_DEPTH` 48, the most the accepted depths give | S2 |
+| clock insertion, clk pin to every register and SRAM clock pin, ss with OCV | at most 3.5 ns | 2.794 ns clk, 1.653 ns ring_clk (extracted), skew 0.443 ns | C4 |
+| clock-pin slew at tt (sign-off limit) | 150 ps | 120 ps (328 ps on C2) | C4 (clocks check alone) |
+| utilization, revision A | 43% | 43.21% | S-A2 |
+| aspect, revision A | about 1.6:1 | 1.60:1, core 3263.24 x 2040.00 um | S-A2 |
+| utilization and aspect, revision B | 48% | 48.23%, 1.79:1 (core 3263.24 x 1827.84 um) | B2 |
+| pins of revision B | west, east, south in place; north moved with the edge | 206 in place, 18 moved by 212.16 um | B2 |
+| static IR drop, 4 mW per SRAM | at most 3% per rail | 0.145% (2.61 mV) | S-A2 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | S-A2 |
+| coverage, lines and branches | 90% | 99.2%, 98.6% | S-A2 |
+| mutants, all and control | 85%, 70% | 90%, 80% | S-A2 |
 
 Runs are recorded in [runs/](runs/README.rst). Figures that involve the
 SRAMs (their delays, power and IR drop) rest on the typical-only SRAM view
