@@ -70,3 +70,20 @@ clock-check-bad: $(CLOCK_DEF) scripts/clock_insertion.tcl tests/clock_downsize.t
 .PHONY: compare-pins
 compare-pins: build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def scripts/compare_pins.py
 	python3 scripts/compare_pins.py build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def
+
+# the whole sign-off: both revisions to GDS, the sign-off command on revision
+# A, then the project's own checks; every step runs, and any failure fails
+.PHONY: signoff
+signoff:
+	$(MAKE) gds REVISION=a
+	$(MAKE) gds REVISION=b
+	status=0; \
+	signoff run signoff/santee_pcd.toml || status=1; \
+	for check in xcheck units scan-faults clock-check-bad; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) check-floorplan CHECK_DEF=build/layout-a/santee_pcd.final.def || status=1; \
+	$(MAKE) check-floorplan REVISION=b CHECK_DEF=build/layout-b/santee_pcd.final.def || status=1; \
+	$(MAKE) check-chains scan-flush || status=1; \
+	$(MAKE) clock-check CLOCK_SPEF=$(abspath build/signoff/santee_pcd-a/parasitics/ss_100C_1v60.spef) || status=1; \
+	$(MAKE) clock-check REVISION=b || status=1; \
+	$(MAKE) compare-pins || status=1; \
+	exit $$status

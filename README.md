@@ -68,7 +68,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A kit in
 | `make place` | floorplan and placement of revision A into `build/layout-a/` (`REVISION=b` for revision B) |
 | `make gds` | clock tree, routing, fill and GDS of revision A |
 | `make check-floorplan check-placed check-chains scan-flush clock-check units xcheck` | the project's own checks |
-| `signoff run signoff/santee_pcd.toml` | the whole sign-off of revision A |
+| `make signoff` | both revisions to GDS, the whole sign-off command on revision A and the project's own checks |
 
 `build/` is a link to a folder outside the checkout on the team's machines,
 so a clean clone starts empty.
