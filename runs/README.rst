@@ -140,6 +140,16 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - 0
      - clk insertion 2.79 ns, tt slew 120 ps
      - `clock-a`_
+   * - S-A3
+     - sign-off timing group (on C4)
+     - 48
+     - +1.379
+     - 0
+     - +0.138 (ff)
+     -
+     -
+     -
+     - `signoff-a`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst

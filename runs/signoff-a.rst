@@ -109,3 +109,29 @@ With the extracted parasitics of S-A2, the project's clock script gave
 3.222 ns on C2 with wires estimated from placement. Its figure with the
 extracted SPEF was not taken on C2, because the layout folder had already
 moved on to C4 when the SPEF was read.
+
+Run S-A3 held layout C4 (gate groups of at most 8 flops) to the sign-off
+command's timing group, which now passes whole::
+
+    PASS  electrical   19 of 19 items passed, 562 s
+    PASS  slack        45 of 45 items passed, 563 s
+    PASS  clocks       16 of 16 items passed, 754 s
+    SIGNOFF PARTIAL santee_pcd-a (not signed off): 8 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S-A3 (C4)
+   * - setup slack, func, ss / tt / ff (ns)
+     - +1.379 / +4.124 / +4.561
+   * - hold slack, func, ss / tt / ff (ns)
+     - +0.559 / +0.265 / +0.138
+   * - clock-pin slew at tt (ps)
+     - 120
+   * - register clock skew, port skew (ns)
+     - 0.421, 0.203
+
+The other checks (function, logic, layout, DRC and LVS) were not run on C4.
+C4 differs from C2 only in the clock tree and the repairs after it, so the
+whole run that closes this item is the next one to make.

@@ -16,8 +16,8 @@ is one flat level, `santee_pcd`, on sky130hd at 82 MHz, with eight
 command twice. The second run (S-A2, on the routed layout C2) passed 29
 checks, DRC and LVS among them, and failed one: the clock-pin slew at the
 typical corner, because each clock gate copy drove up to 20 flops. The flow
-now copies gates for groups of at most 8 flops (run C4), which has been
-held only to the command's clock checks, not yet to a whole run. Revision B
+now copies gates for groups of at most 8 flops (run C4), which passes the
+command's whole timing group (run S-A3) but has not had a whole run yet. Revision B
 is routed (run B2) with every pin where it must be, but has not been
 through the sign-off command, and its equivalence with revision A has not
 been run. Open items stand in `signoff/pending` and in the runs' records.
@@ -28,12 +28,12 @@ The RTL is frozen at commit `0d0cf2d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.35 ns uncertainty | 12.2 ns | setup slack +1.901 ns (func), +2.606 ns (shift) | S-A2 |
-| hold, ff -40 C 1.95 V | met | +0.142 ns | S-A2 |
+| core clock, ss 100 C 1.60 V, 5% OCV, 0.35 ns uncertainty | 12.2 ns | setup slack +1.379 ns (func) | S-A3 |
+| hold, ff -40 C 1.95 V | met | +0.138 ns | S-A3 |
 | sustained rate | 1.0 event per cycle per beam | 1.0000 (bench workload) | S-A2 |
 | cells | about 37,000 | 30,243 at `COMPONENT_DEPTH` 48, the most the accepted depths give | S2 |
 | clock insertion, clk pin to every register and SRAM clock pin, ss with OCV | at most 3.5 ns | 2.794 ns clk, 1.653 ns ring_clk (extracted), skew 0.443 ns | C4 |
-| clock-pin slew at tt (sign-off limit) | 150 ps | 120 ps (328 ps on C2) | C4 (clocks check alone) |
+| clock-pin slew at tt (sign-off limit) | 150 ps | 120 ps (328 ps on C2) | S-A3 |
 | utilization, revision A | 43% | 43.21% | S-A2 |
 | aspect, revision A | about 1.6:1 | 1.60:1, core 3263.24 x 2040.00 um | S-A2 |
 | utilization and aspect, revision B | 48% | 48.23%, 1.79:1 (core 3263.24 x 1827.84 um) | B2 |
