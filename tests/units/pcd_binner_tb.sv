@@ -310,7 +310,7 @@ module pcd_binner_tb;
         end
     end
 
-    // stimulus helpers
+    // stimulus tasks
     function automatic logic [31:0] photon(input int height, input bit discard);
         return {1'b0, 15'($urandom), 6'($urandom), discard, 9'(height)};
     endfunction
