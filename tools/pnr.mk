@@ -136,9 +136,16 @@ $(LAYOUT_DIR)/santee_pcd.route.def: $(STAMPS)/route.sha $(LAYOUT_DIR)/santee_pcd
 	@echo "router violations: $$(grep -c '^violation type' $(LAYOUT_REPORTS)/5_route_drc.rpt)"
 
 # finish: metal fill and the final report
-$(LAYOUT_DIR)/santee_pcd.final.def: $(STAMPS)/finish.sha $(LAYOUT_DIR)/santee_pcd.route.def
+# The fill stays off met5, which the top keeps for its straps and wires over
+# the block, so the platform's fill rules are copied without that layer.
+$(LAYOUT_DIR)/kit/fill.json: $(FLOW_HOME)/platforms/sky130hd/fill.json tools/pnr.mk
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@.tmp
+	mv $@.tmp $@
+
+$(LAYOUT_DIR)/santee_pcd.final.def: $(STAMPS)/finish.sha $(LAYOUT_DIR)/santee_pcd.route.def $(LAYOUT_DIR)/kit/fill.json
 	rm -f $(LAYOUT_RESULTS)/6_* $(LAYOUT_LOGS)/6_*
-	$(ROUTER_FLOW) do-finish
+	$(ROUTER_FLOW) do-finish FILL_CONFIG=$(abspath $(LAYOUT_DIR)/kit/fill.json)
 	$(call stage_files,final,6_final.odb,6_final.sdc,extracted)
 
 # gds: KLayout's merge, then pin shapes copied to drawing

@@ -90,3 +90,32 @@ endif
 	  echo "report_json: 'eq/report.json'"; \
 	  echo "log_file: 'eq/eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(SYNTH_DIR)) && eqcheck --config eq/job.yaml
+
+# equivalence of two netlists of the same design: REF_NETLIST and NETLIST
+# Both carry the chains, so the scan ports stay in the comparison and
+# scan_en is left free.
+REF_NETLIST ?= build/layout-a/santee_pcd.scan.v
+EQ_NETLISTS_NAME ?= eq_netlists
+EQ_NETLISTS_DIR = $(SYNTH_DIR)/$(EQ_NETLISTS_NAME)
+
+.PHONY: equivalence-netlists
+equivalence-netlists: $(REF_NETLIST) $(NETLIST) $(SRAM_LIB)
+	rm -rf $(EQ_NETLISTS_DIR)
+	mkdir -p $(EQ_NETLISTS_DIR)
+	cp $(REF_NETLIST) $(EQ_NETLISTS_DIR)/ref.v
+	cp $(NETLIST) $(EQ_NETLISTS_DIR)/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['$(EQ_NETLISTS_NAME)/ref.v']"; \
+	  echo "  - ['$(EQ_NETLISTS_NAME)/net.v']"; \
+	  echo "verilog_design1_top: 'santee_pcd'"; \
+	  echo "verilog_design2_top: 'santee_pcd'"; \
+	  echo "liberty_files: ['$(SLOW_LIB)', '$(abspath $(SRAM_LIB))']"; \
+	  echo "mode: replace"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: '$(EQ_NETLISTS_NAME)/report.json'"; \
+	  echo "log_file: '$(EQ_NETLISTS_NAME)/eqcheck.log'"; } > $(EQ_NETLISTS_DIR)/job.yaml
+	cd $$(realpath $(SYNTH_DIR)) && eqcheck --config $(EQ_NETLISTS_NAME)/job.yaml
