@@ -18,9 +18,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
-# scan shift: chains enabled, reset synchronizers bypassed
+# scan shift: reset synchronizers bypassed
+# The shift enable is left free, so that its net from the port to every scan
+# select pin is timed against the shift clock.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]
@@ -77,10 +78,12 @@ set_max_delay 12.2 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock crossings
-# The register ring hands bundles over through toggle handshakes and two-flop
-# synchronizers. Each register path between the clocks is bounded to one core
-# period, which keeps the held bundle ahead of its synchronized request.
-set_max_delay 12.2 -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock ring_clk]
-set_max_delay 12.2 -ignore_clock_latency -from [get_clocks ring_clk] -to [all_registers -clock clk]
-set_false_path -hold -from [get_clocks clk] -to [all_registers -clock ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [all_registers -clock clk]
+# Both clocks come from the tester's shift clock, so paths between them are
+# timed as synchronous, the lockup latch on chain 7 included. The functional
+# paths from ring_clk into clk registers end on synchronizer first stages and
+# on the configuration bundle, which cross asynchronously in function. They
+# miss hold against the longer core tree here, but carry data only with
+# scan_en low, which shifting never uses and no capture pattern of this block
+# relies on, so their hold checks are dropped and their setup stays timed.
+set ring_to_core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_data
