@@ -114,7 +114,8 @@ views-check:
 	@$(call views_check,$(VIEWS_LEF),$(VIEWS_LIBS),$(VIEWS_LOGS)/check.log)
 
 # copies with the scan_en pin taken out of the abstract, then out of the slow
-# timing model: the check must fail on each
+# timing model, and an abstract with a met5 obstruction: the check must fail
+# on each
 VIEWS_BAD = $(VIEWS_DIR)/bad
 VIEWS_BAD_LIB = $(VIEWS_BAD)/santee_pcd_$(firstword $(VIEWS_CORNERS)).lib
 
@@ -130,7 +131,11 @@ views-check-bad: $(VIEWS_FILES) scripts/check_views.tcl
 	grep -qx 'FAIL abstract: missing (1): scan_en' $(VIEWS_BAD)/check_lef.log
 	@! { $(call views_check,$(VIEWS_LEF),$(VIEWS_BAD_LIB) $(wordlist 2,99,$(VIEWS_LIBS)),$(VIEWS_BAD)/check_lib.log); }
 	grep -qx 'FAIL santee_pcd_$(firstword $(VIEWS_CORNERS)): missing (1): scan_en' $(VIEWS_BAD)/check_lib.log
-	@echo "views-check-bad: the check failed on both copies, as it must"
+	sed -z 's/\n  END\nEND santee_pcd/\n    LAYER met5 ;\n     RECT  0 0 100 100 ;\n  END\nEND santee_pcd/' $(VIEWS_LEF) > $(VIEWS_BAD)/santee_pcd_met5.lef
+	! cmp -s $(VIEWS_LEF) $(VIEWS_BAD)/santee_pcd_met5.lef
+	@! { $(call views_check,$(VIEWS_BAD)/santee_pcd_met5.lef,$(VIEWS_LIBS),$(VIEWS_BAD)/check_met5.log); }
+	grep -qx 'FAIL abstract: obstruction on met5' $(VIEWS_BAD)/check_met5.log
+	@echo "views-check-bad: the check failed on all three copies, as it must"
 
 # pin table of both revisions, committed under doc/
 PIN_TABLE_DEF_A ?= build/layout-a/santee_pcd.final.def
