@@ -8,6 +8,7 @@ include tools/pnr.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/units.mk
+include tools/views.mk
 
 # layout pictures, in OpenROAD from the placed and the final DEF, and the
 # floorplan check
@@ -50,14 +51,17 @@ ci:
 	scripts/ci.sh
 
 # clock insertion delay and skew, from each clock port to every register,
-# latch and SRAM clock pin, at ss with OCV; CLOCK_SPEF gives extracted wires
+# latch and SRAM clock pin, with OCV; CLOCK_SPEF gives extracted wires and
+# CLOCK_CORNER the corner (ss_100C_1v60 by default)
 CLOCK_DEF ?= $(LAYOUT_DIR)/santee_pcd.final.def
 CLOCK_SPEF ?=
+CLOCK_CORNER ?= ss_100C_1v60
 CLOCK_CHECK = openroad -exit -no_init -threads 4 scripts/clock_insertion.tcl
 
 .PHONY: clock-check clock-check-bad
 clock-check: $(CLOCK_DEF) scripts/clock_insertion.tcl
-	LAYOUT_DEF=$(abspath $(CLOCK_DEF)) LAYOUT_SPEF=$(CLOCK_SPEF) KIT_DIR=$(abspath $(KIT_DIR)) $(CLOCK_CHECK)
+	LAYOUT_DEF=$(abspath $(CLOCK_DEF)) LAYOUT_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(CLOCK_CORNER) \
+	  KIT_DIR=$(abspath $(KIT_DIR)) $(CLOCK_CHECK)
 
 # every clock buffer at its smallest size: the check must fail
 clock-check-bad: $(CLOCK_DEF) scripts/clock_insertion.tcl tests/clock_downsize.tcl
@@ -71,19 +75,39 @@ clock-check-bad: $(CLOCK_DEF) scripts/clock_insertion.tcl tests/clock_downsize.t
 compare-pins: build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def scripts/compare_pins.py
 	python3 scripts/compare_pins.py build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def
 
-# the whole sign-off: both revisions to GDS, the sign-off command on revision
-# A, then the project's own checks; every step runs, and any failure fails
+# hand-off views of both revisions, read back, and the read-back check shown
+# to fail on bad copies
+.PHONY: views-all
+views-all:
+	$(MAKE) views REVISION=a
+	$(MAKE) views REVISION=b
+	$(MAKE) views-check-bad REVISION=a
+
+# the whole sign-off: both revisions to GDS, the sign-off command on each,
+# then the project's own checks on both layouts; every step runs, and any
+# failure fails
+FINAL_NETLIST = build/layout-$(1)/results/sky130hd/santee_pcd/$(1)/6_final.v
+CORNERS_ALL = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds REVISION=a
 	$(MAKE) gds REVISION=b
 	status=0; \
-	signoff run signoff/santee_pcd.toml || status=1; \
-	for check in xcheck units scan-faults clock-check-bad; do $(MAKE) $$check || status=1; done; \
-	$(MAKE) check-floorplan CHECK_DEF=build/layout-a/santee_pcd.final.def || status=1; \
+	signoff run signoff/santee_pcd.toml --record || status=1; \
+	signoff run signoff/santee_pcd_b.toml --record || status=1; \
+	for check in xcheck units latency latency-bad scan-faults clock-check-bad; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) check-floorplan REVISION=a CHECK_DEF=build/layout-a/santee_pcd.final.def || status=1; \
 	$(MAKE) check-floorplan REVISION=b CHECK_DEF=build/layout-b/santee_pcd.final.def || status=1; \
-	$(MAKE) check-chains scan-flush || status=1; \
-	$(MAKE) clock-check CLOCK_SPEF=$(abspath build/signoff/santee_pcd-a/parasitics/ss_100C_1v60.spef) || status=1; \
-	$(MAKE) clock-check REVISION=b || status=1; \
+	$(MAKE) check-chains scan-flush SCAN_NETLIST=$(call FINAL_NETLIST,a) SCAN_DIR=build/scan-a || status=1; \
+	$(MAKE) check-chains scan-flush SCAN_NETLIST=$(call FINAL_NETLIST,b) SCAN_CHAINS=build/layout-a/scan_chains.txt \
+	  SCAN_DIR=build/scan-b || status=1; \
+	for revision in a b; do for corner in $(CORNERS_ALL); do \
+	  $(MAKE) clock-check REVISION=$$revision CLOCK_CORNER=$$corner \
+	    CLOCK_SPEF=$(abspath build)/signoff/santee_pcd-$$revision/parasitics/$$corner.spef || status=1; \
+	done; done; \
 	$(MAKE) compare-pins || status=1; \
+	$(MAKE) equivalence-netlists NETLIST=build/layout-b/santee_pcd.place.v || status=1; \
+	$(MAKE) equivalence-netlists REF_NETLIST=$(call FINAL_NETLIST,a) NETLIST=$(call FINAL_NETLIST,b) \
+	  EQ_NETLISTS_NAME=eq_final || status=1; \
 	exit $$status

@@ -3,12 +3,14 @@ set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/o
 set kit [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "$root/build/kit"}]
 set cap [expr {[info exists ::env(INSERTION_CAP)] ? $::env(INSERTION_CAP) : 3.5}]
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set corner [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne "" ? $::env(CLOCK_CORNER) : "ss_100C_1v60"}]
 
-# layout at the slow corner
+# layout at one corner
+# The SRAM has a typical view only, which serves every corner.
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit/$sram.lef
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $kit/$sram.lib
 read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
@@ -177,6 +179,7 @@ foreach clock {clk ring_clk} {
   lassign $latest max max_pin
   lassign $earliest min min_pin
   set skew [expr {$max - $min}]
+  puts [format "%s: corner %s" $clock $corner]
   puts [format "%s: %d sinks (%d registers, %d latches, %d macro pins), %d clock cells passed" \
     $clock [llength $sinks] $registers $latches $macros $passed]
   puts [format "%s: insertion max %.3f ns at %s" $clock $max $max_pin]
