@@ -64,6 +64,13 @@ ifeq ($(REVISION),b)
 export FLOORPLAN_UTILIZATION = 48.0
 endif
 
+# Revision B keeps revision A's netlist, so its timing repair may size,
+# buffer and copy gates but never rebuild a cone of logic. Pin swaps go
+# with it.
+ifeq ($(REVISION),b)
+export SKIP_PIN_SWAP = 1
+endif
+
 # outline, frozen with the RTL
 # Both revisions share revision A's core width, so the west, east and south
 # pins stay in place. Revision A's height is its 43% outline at freeze, and
