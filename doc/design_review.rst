@@ -3,8 +3,8 @@ Santee-PCD design review
 
 The plan was reviewed against the requirements before design work, and each
 finding below was shown by a failing case. Findings 13 to 16 come from a
-second review of the revised plan, and 17 and 18 from the reference model
-written for the bench. Bench runs are named by their ``+test``
+second review of the revised plan, 17 and 18 from the reference model
+written for the bench, and 19 to 23 from a review of the first full pass. Bench runs are named by their ``+test``
 argument.
 
 .. list-table::
@@ -148,3 +148,48 @@ argument.
      - moderate
      - A component stops counting as new when it absorbs one that is not new.
      - ``+test=labels``, unit bench of the grower
+   * - 19
+     - In the shift mode the paths between ``clk`` and ``ring_clk`` were
+       bounded by a maximum delay that ignored clock latency, with no hold
+       check, although both clocks come from the tester's shift clock and the
+       chain passes from one to the other through its lockup latch.
+     - moderate
+     - The shift mode times the crossing as synchronous with propagated
+       clocks. Only the functional data pins of ``clk`` registers keep a hold
+       exception from ``ring_clk`` (synchronizer first stages and the
+       configuration bundle, which miss hold by up to 0.34 ns at ss against
+       the longer core tree and carry data only with ``scan_en`` low).
+     - sign-off timing of the shift mode; lockup latch paths in the run
+       record *Sign-off, revision A*
+   * - 20
+     - ``scan_en`` was a case-analysis constant in both modes, so no mode
+       timed its net from the port to the scan select pins.
+     - moderate
+     - ``scan_en`` is left free in the shift mode and timed with its 40%
+       input budget at 50 ns. ``test_mode`` reaches only the two reset bypass
+       multiplexers and stays a constant.
+     - sign-off timing of the shift mode; worst ``scan_en`` paths in the run
+       record *Sign-off, revision A*
+   * - 21
+     - No test measured the label latency that the requirements bound to 12
+       cycles after the sweep reads a bin.
+     - moderate
+     - A bound check, bound into the design in the simulator, measures every
+       record of every bench run. The worst is 10 cycles.
+     - ``make latency``, and ``make latency-bad`` with the bound at 9
+   * - 22
+     - Revision B's layout predated the smaller clock gate groups and kept
+       the clock-pin slew fault of revision A's layout C2.
+     - serious
+     - Revision B is rebuilt with the flow as it stands, from revision A's
+       stitched netlist.
+     - sign-off of revision B
+   * - 23
+     - CI time was not recorded, and the bench ran over the sign-off
+       command's 40-second advice.
+     - minor
+     - CI prints each step's time, and a clean-clone run is recorded in
+       the run record *CI on a clean clone*. The bench now drives its inputs at the falling edge,
+       which saves about 6%. The rest of its time is spent in the RTL's own
+       assertions, so it stays near 42 s.
+     - ``make ci`` on a clean clone

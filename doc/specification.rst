@@ -165,8 +165,13 @@ t+9         record in the beam's output register
 
 The record of bin h must be offered on ``label{b}_valid`` no later than 12
 cycles after bin h was issued, with the stream ready and its buffer empty. The
-schedule reaches it at t+9 and keeps three cycles in hand. An RTL assertion
-in the grower and a unit bench check the budget.
+schedule reaches it at t+9 and keeps three cycles in hand. A bound check,
+bound into the design in the simulator (``make latency``), measures every
+signal-bin record of every bench run from the cycle its bin was issued to
+the cycle it left, and fails above 12 cycles. A record counts only if its
+stream held no record from its last empty cycle before the issue until it
+left. The worst latency over all eleven runs is 10 cycles on both beams, with
+the memory's two read cycles included.
 
 The pipeline advances on read-data arrival, and issue is the only stage that
 stalls. The issue pulse, delayed by the read latency, moves the capture stage,
