@@ -4,8 +4,10 @@ set dbu [$block getDbUnitsPerMicron]
 # A gate whose registers spread wider than clone_span (um) gets a copy for
 # each group of at most clone_size registers within clone_span. Every copy
 # shares CLK, GATE and SCE with the original, so the function stays the same.
-set clone_span 60
-set clone_size 8
+# Six registers within 90 um keep the clock-pin slew under 150 ps at tt with
+# fewer copies than eight within 60 um, which left revision B over its area.
+set clone_span 90
+set clone_size 6
 
 proc pin_location { iterm } {
   lassign [$iterm getAvgXY] found x y
