@@ -89,16 +89,18 @@ views-all:
 FINAL_NETLIST = build/layout-$(1)/results/sky130hd/santee_pcd/$(1)/6_final.v
 CORNERS_ALL = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SIGNOFF_JOBS ?= 12
-# SIGNOFF_FLAGS=--release applies the release bars
-SIGNOFF_FLAGS ?=
+# A run records its figures in runs/signoff.csv. SIGNOFF_FLAGS=--release
+# applies the release bars instead, which compare the figures with that
+# record, so a release follows a recorded run.
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds REVISION=a
 	$(MAKE) gds REVISION=b
 	status=0; \
-	signoff run signoff/santee_pcd.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/santee_pcd_b.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/santee_pcd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/santee_pcd_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in xcheck units latency latency-bad scan-faults clock-check-bad; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-floorplan REVISION=a CHECK_DEF=build/layout-a/santee_pcd.final.def || status=1; \
 	$(MAKE) check-floorplan REVISION=b CHECK_DEF=build/layout-b/santee_pcd.final.def || status=1; \

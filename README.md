@@ -66,9 +66,10 @@ with OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A kit in
 | `make ci` | the test command: bench, coverage, mutants, four-state reset check, unit benches, synthesis, placement, floorplan and placed-design checks, scan chains and flush, equivalence, early sign-off |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan and placement of revision A into `build/layout-a/` (`REVISION=b` for revision B) |
-| `make gds` | clock tree, routing, fill and GDS of revision A |
+| `make gds` | clock tree, routing, fill and GDS of revision A (`REVISION=b` for revision B) |
 | `make check-floorplan check-placed check-chains scan-flush clock-check units xcheck` | the project's own checks |
-| `make signoff` | both revisions to GDS, the whole sign-off command on revision A and the project's own checks |
+| `make signoff` | both revisions to GDS, the sign-off command on both with their figures recorded in `runs/signoff.csv` (`SIGNOFF_FLAGS=--release` for the release bars instead) and every project check on both layouts |
+| `make views-all` | hand-off views of both revisions (`make views REVISION=a` for one) into `build/views-a/` and `build/views-b/`, each read back |
 
 `build/` is a link to a folder outside the checkout on the team's machines,
 so a clean clone starts empty.
