@@ -64,6 +64,7 @@ foreach clock {clk ring_clk} {
   # its read data after the falling one, so it counts as a rising sink.
   set sinks {}
   set passed 0
+  set antenna_loads 0
   set pending {}
   foreach source [get_property $clock_object sources] {
     set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
@@ -91,13 +92,25 @@ foreach clock {clk ring_clk} {
       set instance [get_cells -of_objects $pin]
       set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
       set carries 0
+      set driven {}
       foreach output $outputs {
         if { [sta::is_clock $output] } {
           set carries 1
         }
+        set output_net [get_nets -quiet -of_objects $output]
+        if { $output_net ne "" && $output_net ne "NULL" } {
+          lappend driven $output_net
+        }
       }
       set macro [string match sky130_sram_* [get_property [get_lib_cells -of_objects $instance] name]]
       if { [string match *__diode_* [get_property [get_lib_cells -of_objects $instance] name]] } {
+        continue
+      }
+
+      # Antenna repair may hang a cell with a free output on a clock net as a
+      # load. It passes the clock to nothing, so the walk ends there.
+      if { $carries && [llength $driven] == 0 } {
+        incr antenna_loads
         continue
       }
       if { [dict exists $register_pins $name] && !$carries } {
@@ -107,9 +120,7 @@ foreach clock {clk ring_clk} {
         lappend sinks $pin
       } elseif { $carries } {
         incr passed
-        foreach output $outputs {
-          lappend pending [get_nets -of_objects $output]
-        }
+        lappend pending {*}$driven
       } else {
         fail "$clock: load $name ([get_property [get_lib_cells -of_objects $instance] name]) is neither a register nor a clock cell"
       }
@@ -180,8 +191,8 @@ foreach clock {clk ring_clk} {
   lassign $earliest min min_pin
   set skew [expr {$max - $min}]
   puts [format "%s: corner %s" $clock $corner]
-  puts [format "%s: %d sinks (%d registers, %d latches, %d macro pins), %d clock cells passed" \
-    $clock [llength $sinks] $registers $latches $macros $passed]
+  puts [format "%s: %d sinks (%d registers, %d latches, %d macro pins), %d clock cells passed, %d antenna loads" \
+    $clock [llength $sinks] $registers $latches $macros $passed $antenna_loads]
   puts [format "%s: insertion max %.3f ns at %s" $clock $max $max_pin]
   puts [format "%s: insertion min %.3f ns at %s (early arrival %.3f ns)" $clock $min $min_pin $early_min]
   puts [format "%s: skew %.3f ns" $clock $skew]
