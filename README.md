@@ -10,49 +10,71 @@ register ring on its own clock sets thresholds and window offsets. The block
 is one flat level, `santee_pcd`, on sky130hd at 82 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![revision A after routing (run C4)](doc/images/routed-a.png)
+![revision A after routing (release 1.0)](doc/images/routed-a.png)
 
-**Status: not signed off.** Revision A went through the whole sign-off
-command twice. The second run (S-A2, on the routed layout C2) passed 29
-checks, DRC and LVS among them, and failed one: the clock-pin slew at the
-typical corner, because each clock gate copy drove up to 20 flops. The flow
-now copies gates for groups of at most 8 flops (run C4), which passes the
-command's whole timing group (run S-A3) but has not had a whole run yet. Revision B
-is routed (run B2) with every pin where it must be, but has not been
-through the sign-off command, and its equivalence with revision A has not
-been run. Open items stand in `signoff/pending` and in the runs' records.
+Revision B, the shorter outline, is shown in
+[doc/images/routed-b.png](doc/images/routed-b.png).
+
+**Status: release 1.0, signed off by the sign-off command.** Both revisions
+pass the whole sign-off command with its release bars (SIGNOFF PASS, runs
+S-A7 and S-B4) in one `make signoff` run on a clean clone of commit
+`8796c42`, started on 2026-12-26 with an empty build folder. Revision B's
+final netlist is proved equal to revision A's by the command's `equiv`
+check. Every project check of that run passed except the clock insertion
+script on revision A, which stopped on a cell that antenna repair had hung
+on a clock net. The script was fixed at commit `41055c1` and passed on the
+release layouts at every corner (2.762 ns on `clk` at ss), but no whole
+`make signoff` has run at that commit, which is the one item open in
+`signoff/pending`. The release is recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 The RTL is frozen at commit `0d0cf2d`.
 
 ## Targets
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, ss 100 C 1.60 V, 5% OCV, 0.35 ns uncertainty | 12.2 ns | setup slack +1.379 ns (func) | S-A3 |
-| hold, ff -40 C 1.95 V | met | +0.138 ns | S-A3 |
-| sustained rate | 1.0 event per cycle per beam | 1.0000 (bench workload) | S-A2 |
-| cells | about 37,000 | 30,243 at `COMPONENT_DEPTH` 48, the most the accepted depths give | S2 |
-| clock insertion, clk pin to every register and SRAM clock pin, ss with OCV | at most 3.5 ns | 2.794 ns clk, 1.653 ns ring_clk (extracted), skew 0.443 ns | C4 |
-| clock-pin slew at tt (sign-off limit) | 150 ps | 120 ps (328 ps on C2) | S-A3 |
-| utilization, revision A | 43% | 43.21% | S-A2 |
-| aspect, revision A | about 1.6:1 | 1.60:1, core 3263.24 x 2040.00 um | S-A2 |
-| utilization and aspect, revision B | 48% | 48.23%, 1.79:1 (core 3263.24 x 1827.84 um) | B2 |
-| pins of revision B | west, east, south in place; north moved with the edge | 206 in place, 18 moved by 212.16 um | B2 |
-| static IR drop, 4 mW per SRAM | at most 3% per rail | 0.145% (2.61 mV) | S-A2 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | S-A2 |
-| coverage, lines and branches | 90% | 99.2%, 98.6% | S-A2 |
-| mutants, all and control | 85%, 70% | 90%, 80% | S-A2 |
+Figures come from the release run at commit `8796c42` (sign-off runs S-A7
+for revision A and S-B4 for revision B, see
+[runs/release-1.0.rst](runs/release-1.0.rst)) unless another run is named.
+Slack is at ss 100 C 1.60 V with 5% OCV and 0.35 ns setup uncertainty, hold
+at ff -40 C 1.95 V, with extracted wires.
 
-Runs are recorded in [runs/](runs/README.rst). Figures that involve the
-SRAMs (their delays, power and IR drop) rest on the typical-only SRAM view
-and are estimates.
+| target | specification | revision A | revision B |
+|---|---|---|---|
+| core clock, setup slack at ss (func / shift) | 12.2 ns met | +1.586 / +2.976 ns | +1.173 / +2.113 ns |
+| hold slack at ff (func / shift) | met, 50 ps uncertainty | +0.134 / +0.134 ns | +0.138 / +0.138 ns |
+| setup slack at tt / ff (func) | met | +4.151 / +4.591 ns | +4.105 / +4.649 ns |
+| clock insertion, clk / ring_clk, ss, to every register and SRAM clock pin (project's clock script) | at most 3.5 ns | 2.762 / 1.577 ns | 2.798 / 1.634 ns |
+| clock-pin slew at tt (sign-off limit) | 150 ps | 136 ps | 139 ps |
+| sustained rate (bench workload) | 1.0 event per cycle per beam | 1.0000 | 1.0000 |
+| cells | about 37,000 | 30,243 at `COMPONENT_DEPTH` 48, the most the accepted depths give (run S2) | same netlist |
+| utilization | 43% (A), 48% (B) | 43.40% | 48.35% |
+| outline, die | about 1.6:1 | 3,283.48 x 2,061.76 um (6.770 mm2), core 1.60:1 | 3,283.48 x 1,849.60 um (6.073 mm2), core 1.79:1 |
+| pins | west, east, south in place in B; north moved with the edge | | 206 in place, 18 moved by 212.16 um |
+| static IR drop, 4 mW per SRAM | at most 3% per rail | 0.145% (2.61 mV) | 0.134% (2.41 mV) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| label latency without backpressure | at most 12 cycles | 10 cycles on RTL (`make latency`) | same netlist |
+| equivalence with revision A | proved | | equiv PASS, frozen logic PASS |
+| coverage, lines / branches | 90% | 99.2% / 98.6% | 99.2% / 98.6% |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 16 (90% / 80%) | 27 / 16 |
+| power under the workload (estimate) | | 102.6 mW, 68.5 mW in the SRAMs | 102.9 mW |
+
+Figures that involve the SRAMs (their delays, power and IR drop) rest on the
+typical-only SRAM view and are estimates.
 
 ## Documents
 
 - [doc/interface.rst](doc/interface.rst): ports, records, registers and resets
 - [doc/specification.rst](doc/specification.rst): the design, floorplan and clocking
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/integration.rst](doc/integration.rst): notes for chip integration and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage
+- [runs/](runs/README.rst): every run that decided something
+
+Open items and weaknesses that pass the checks are listed in the runs and
+the design review. The bench runs for about 41 to 49 s in the sign-off
+command, over its advice of 40 s, because the RTL's own assertions take
+most of the time. The sign-off command's `rtl` check rests 13 of 27,591
+compare points (`u_sweep.density`) on random simulation, and the SRAM
+figures are estimates.
 
 ## Building and checking
 
@@ -67,9 +89,11 @@ with OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A kit in
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan and placement of revision A into `build/layout-a/` (`REVISION=b` for revision B) |
 | `make gds` | clock tree, routing, fill and GDS of revision A (`REVISION=b` for revision B) |
-| `make check-floorplan check-placed check-chains scan-flush clock-check units xcheck` | the project's own checks |
+| `make check-floorplan check-placed check-chains scan-flush clock-check units xcheck latency` | the project's own checks |
 | `make signoff` | both revisions to GDS, the sign-off command on both with their figures recorded in `runs/signoff.csv` (`SIGNOFF_FLAGS=--release` for the release bars instead) and every project check on both layouts |
-| `make views-all` | hand-off views of both revisions (`make views REVISION=a` for one) into `build/views-a/` and `build/views-b/`, each read back |
+| `make views REVISION=a` | hand-off views of revision A into `build/views-a/`: GDS, LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at each corner, SDC of both modes, each read back |
+| `make views-all` | the views of both revisions and the read-back check's bad-input test |
+| `make pin-table` | the committed pin tables `doc/pins-a.csv` and `doc/pins-b.csv` |
 
 `build/` is a link to a folder outside the checkout on the team's machines,
 so a clean clone starts empty.
