@@ -191,5 +191,5 @@ argument.
      - CI prints each step's time, and a clean-clone run is recorded in
        the run record *CI on a clean clone*. The bench now drives its inputs at the falling edge,
        which saves about 6%. The rest of its time is spent in the RTL's own
-       assertions, so it stays near 42 s.
+       assertions, so it stays at 41 to 49 s in the sign-off command.
      - ``make ci`` on a clean clone

@@ -150,6 +150,156 @@ rests on the typical-only macro view, so every slack here is an estimate.
      -
      -
      - `signoff-a`_
+   * - S-A4
+     - sign-off (on C4, rebuilt)
+     - 48
+     - +1.379
+     - 0
+     - +0.138 (ff)
+     -
+     - 0
+     - 43.48%
+     - `signoff-a`_
+   * - S-A5
+     - sign-off timing group (on C4)
+     - 48
+     - +1.379
+     - 0
+     - +0.138 (ff)
+     -
+     -
+     -
+     - `signoff-a`_
+   * - C5
+     - GDS (no met5 fill)
+     - 48
+     - +1.309
+     - 0
+     - +0.145 (ff)
+     - not recorded
+     - 0
+     - 43.48%
+     - `signoff-a`_
+   * - B3
+     - GDS, revision B (8-flop gate groups)
+     - 48
+     - +1.727
+     - 0
+     - +0.150 (ff)
+     - not recorded
+     - 0
+     - 48.72%
+     - `signoff-b`_
+   * - S-B1
+     - sign-off, revision B (on B3)
+     - 48
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff-b`_
+   * - B4
+     - GDS, revision B (no logic rebuilt)
+     - 48
+     - +1.180
+     - 0
+     - +0.153 (ff)
+     - not recorded
+     - 0
+     - 48.60%
+     - `signoff-b`_
+   * - S-B2
+     - sign-off, revision B, all but function and decks (on B4)
+     - 48
+     - +1.284
+     - 0
+     - +0.133 (ff)
+     -
+     -
+     -
+     - `signoff-b`_
+   * - CI-1
+     - CI on a clean clone
+     - 48
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ci`_
+   * - X1
+     - clock and slack checks, revision B, gates for 8 within 90 um
+     - 48
+     - +1.225
+     - 0
+     - +0.129 (ff)
+     - not recorded
+     -
+     - 48.25%, tt clock slew 151 ps
+     - `clock-a`_
+   * - X2
+     - clock and slack checks, gates for 8 within 80 um
+     - 48
+     - +1.560 (A), +1.053 (B)
+     - 0
+     - +0.123 (ff)
+     - not recorded
+     -
+     - 43.39% / 48.28%, tt clock slew 163 ps (A)
+     - `clock-a`_
+   * - C6, B5
+     - clock and slack checks, gates for 6 within 90 um
+     - 48
+     - +1.586 (A), +1.173 (B)
+     - 0
+     - +0.134 (A), +0.138 (B) (ff)
+     - not recorded
+     -
+     - 43.40% / 48.35%, tt clock slew 136 / 139 ps
+     - `clock-a`_
+   * - S-A6, S-B3
+     - sign-off, bench to timing and power, figures recorded (on C6, B5)
+     - 48
+     - +1.586 (A), +1.173 (B)
+     - 0
+     - +0.134 (A), +0.138 (B) (ff)
+     -
+     -
+     - 43.40% / 48.35%
+     - `release-1.0`_
+   * - S-A7
+     - whole sign-off with the release bars, revision A (on C6)
+     - 48
+     - +1.586
+     - 0
+     - +0.134 (ff)
+     -
+     - 0
+     - 43.40%, SIGNOFF PASS
+     - `release-1.0`_
+   * - S-B4
+     - whole sign-off with the release bars, revision B (on B5)
+     - 48
+     - +1.173
+     - 0
+     - +0.138 (ff)
+     -
+     - 0
+     - 48.35%, SIGNOFF PASS
+     - `release-1.0`_
+   * - CI-2
+     - CI on a clean clone, beside the release run
+     - 48
+     -
+     -
+     -
+     -
+     -
+     -
+     - `release-1.0`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst
@@ -157,3 +307,6 @@ rests on the typical-only macro view, so every slack here is an estimate.
 .. _route-a: route-a.rst
 .. _signoff-a: signoff-a.rst
 .. _route-b: route-b.rst
+.. _signoff-b: signoff-b.rst
+.. _ci: ci.rst
+.. _release-1.0: release-1.0.rst

@@ -126,3 +126,51 @@ C4 has 2,797 clock cells on ``clk`` (trunk, gate copies, tree and balance
 delays) against 1,525 in C2. Its timing from the flow's extraction is
 setup +1.301 ns at ss and hold +0.148 ns at ff. No whole sign-off run has
 been made on C4 yet.
+
+Groups of eight within 60 um left most copies driving one to three
+registers: revision B's routed netlist held 2,240 clock gates (48,900 um2),
+and its utilization came out at 48.60%, over the floorplan check's bound
+of 48.5%. Wider groups were tried on both revisions, each judged by the
+sign-off command's clock and slack checks with extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - group limit
+     - gates, B
+     - utilization A / B
+     - tt clock-pin slew, worst A / B (ps)
+     - setup ss A / B (ns)
+     - hold ff A / B (ns)
+   * - C5, B4
+     - 8 within 60 um
+     - 2,240
+     - 43.48% / 48.60%
+     - 120 / 120
+     - +1.379 / +1.284
+     - +0.138 / +0.133
+   * - X1
+     - 8 within 90 um
+     - 1,630
+     - not run / 48.25%
+     - not run / 151
+     - not run / +1.225
+     - not run / +0.129
+   * - X2
+     - 8 within 80 um
+     - 1,747
+     - 43.39% / 48.28%
+     - 163 / 143
+     - +1.560 / +1.053
+     - +0.123 / +0.123
+   * - C6, B5
+     - 6 within 90 um
+     - 1,943
+     - 43.40% / 48.35%
+     - 136 / 139
+     - +1.586 / +1.173
+     - +0.134 / +0.138
+
+Six registers within 90 um (C6 and B5) is the flow's setting now. The gate
+counts include the 101 gates of the netlist.
