@@ -300,6 +300,16 @@ rests on the typical-only macro view, so every slack here is an estimate.
      -
      -
      - `release-1.0`_
+   * - F1
+     - make signoff at the fixed clock script (on C6, B5)
+     - 48
+     - +1.586 (A), +1.173 (B)
+     - 0
+     - +0.134 (A), +0.138 (B) (ff)
+     -
+     - 0
+     - SIGNOFF PASS on both, every project check passed
+     - `release-1.0`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst

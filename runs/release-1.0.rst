@@ -87,8 +87,7 @@ Each range runs from the earliest to the latest late arrival of the rising
 edge at a register, latch or SRAM clock pin, with OCV. The skew of ``clk``
 at ss is 0.465 ns (A) and 0.583 ns (B). The flow's inputs are the same at
 both commits, so the layouts are the same, but no whole ``make signoff``
-was run at ``41055c1``, and that run stands in ``signoff/pending`` until it
-is made.
+was run at ``41055c1``. Run F1 below closes that.
 
 Figures
 -------
@@ -145,3 +144,21 @@ Figures
 Not run in the release: flat timing of the block inside a top, the timing
 models against flat timing, and the abstract in a top's power grid and
 router. The SRAM figures rest on its typical-only view.
+
+Run F1 at the fixed commit
+--------------------------
+
+A second clean clone, of commit ``9ed550b`` (the clock script fix and the
+documents), ran ``make signoff`` with an empty build folder from 03:31 to
+05:46. It rebuilt both layouts byte for byte equal to C6 and B5, recorded the
+same figures, and passed everything::
+
+    SIGNOFF PASS santee_pcd-a: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    SIGNOFF PASS santee_pcd-b: 30 passed; not applicable: lock, rebuilt, levels, record
+    clock insertion: PASS                            (A and B, ss, tt and ff)
+
+The record check was not applicable because the run wrote its figures,
+which came out equal to the committed ones. The latency, unit, four-state,
+floorplan, chain, flush, pin and netlist equivalence checks passed, the
+planted faults failed as they must, and the clock script gave the figures
+of the table above on both revisions.

@@ -15,17 +15,16 @@ is one flat level, `santee_pcd`, on sky130hd at 82 MHz, with eight
 Revision B, the shorter outline, is shown in
 [doc/images/routed-b.png](doc/images/routed-b.png).
 
-**Status: release 1.0, signed off by the sign-off command.** Both revisions
-pass the whole sign-off command with its release bars (SIGNOFF PASS, runs
-S-A7 and S-B4) in one `make signoff` run on a clean clone of commit
-`8796c42`, started on 2026-12-26 with an empty build folder. Revision B's
-final netlist is proved equal to revision A's by the command's `equiv`
-check. Every project check of that run passed except the clock insertion
-script on revision A, which stopped on a cell that antenna repair had hung
-on a clock net. The script was fixed at commit `41055c1` and passed on the
-release layouts at every corner (2.762 ns on `clk` at ss), but no whole
-`make signoff` has run at that commit, which is the one item open in
-`signoff/pending`. The release is recorded in
+**Status: release 1.0, signed off.** Both revisions pass the whole sign-off
+command with its release bars (SIGNOFF PASS, runs S-A7 and S-B4) in one
+`make signoff` run on a clean clone of commit `8796c42`, started on
+2026-12-26 with an empty build folder, and revision B's final netlist is
+proved equal to revision A's by the command's `equiv` check. In that run
+the clock insertion script stopped on revision A (an antenna load on a
+clock net). After its fix, a second whole `make signoff` on a clean clone
+of commit `9ed550b` gave SIGNOFF PASS on both revisions and passed every
+project check (run F1), so both revisions are signed off at that commit.
+Nothing is open in `signoff/pending`. The release is recorded in
 [runs/release-1.0.rst](runs/release-1.0.rst).
 
 The RTL is frozen at commit `0d0cf2d`.
