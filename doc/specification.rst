@@ -119,6 +119,55 @@ is never read and written in one cycle.
 After every core reset all eight memories are cleared in parallel, which takes
 512 cycles. Nothing else uses them during the clear.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Each port of each macro has its own ``pcd_clock_gate``, so a port's clock pin
+toggles only in cycles in which that port may be selected. The macro view
+charges about 13.8 pJ on every clock edge whether or not the port is selected,
+so an idle port costs as much as a busy one unless its clock stops. The
+wrapper takes, beside each port's select (``rd_en``, ``wr_en``), the select
+that the port will have in the next cycle (``rd_en_next``, ``wr_en_next``), and
+registers it. The gate's enable is that register alone, so it is glitch free
+and has a whole cycle to reach the gate. Both registers are set by reset,
+because every memory is written from the first cycle after reset.
+
+The announcement may be wider than the select but never narrower, and an
+assertion in the wrapper checks that every read and every write finds its
+port's enable set. Each user forms the announcement from the inputs of the
+registers that make the select:
+
+=======================  =========================================================
+port                     announcement for cycle t+1, formed in cycle t
+=======================  =========================================================
+count bank b, read       an event leaving the binner's input stage to be counted
+                         into bank b (stage 1's inputs), or a sweep read of the
+                         beam in t+1 with bank b holding its new or retiring
+                         column in t+1
+count bank b, write      the reset clear still running in t+1, stage 2 of the
+                         binner counting into bank b, or a real bin arriving at
+                         the sweep in t+1 with bank b holding the retiring column
+running sums, read       a sweep in ``RUN`` in t+1 with a real bin left to issue
+running sums, write      the reset clear still running in t+1, or a real bin
+                         arriving in t+1
+label plane, read        as the running sums' read
+label plane, write       the reset clear still running in t+1, or a decided bin
+                         in t (written in t+1)
+=======================  =========================================================
+
+Two announcements are wider than the select. A voxel that the binner
+forwards from stage 2 or 3 is not read, and a sweep read waits for credit,
+and in both cases the port's clock still runs for that cycle.
+
+A gate passes the rising edge that ends cycle t when its enable register is
+set during t, so the register is loaded at the start of t with the
+announcement formed in t-1. The macro samples a read presented in cycle t at
+that edge, gives its data after the falling edge of the same pulse and drives
+it until 1 ns after the port's next pulse. The read capture register and
+``rd_pending`` stay on the free clock and capture the data at the edge that
+ends t+1, whether or not the read port's gate passes that edge. They are
+never behind the port's gate, which stays closed in t+1 when no read follows.
+
 Binner
 ------
 
@@ -506,10 +555,14 @@ go metastable in functional operation. Reset synchronizers are bypassed by
 stitching.
 
 Clocks are gated by ``pcd_clock_gate`` with its test enable from ``scan_en``.
-There is one gate per component-table entry of each beam and one each for the
-sweep, each tracker and each binner's pipeline, which is 2 x
-``COMPONENT_DEPTH`` + 5 gates (101 at depth 48). The enable is latched while the clock is low, so it must
-come from logic of the same clock.
+There is one gate per component-table entry of each beam, one each for the
+sweep, each tracker and each binner's pipeline, and one for each of the 16
+memory ports, which is 2 x ``COMPONENT_DEPTH`` + 21 gates (117 at depth 48).
+The enable is latched while the clock is low, so it must come from logic of
+the same clock. A memory port's gate drives one macro clock pin and is never
+copied, and its enable comes straight from a register (see "Memory clocks").
+While ``scan_en`` is high every gate passes the clock, so the memories are
+clocked during shift as before.
 
 Before the tree is built, each gate is copied once for every group of its
 registers, and each copy is placed at the centre of its group. A group has at

@@ -19,6 +19,10 @@ module pcd_binner (
     output logic [8:0]  bin_wr_addr,
     output logic [1:0]  bin_wr_lane,
     output logic [7:0]  bin_wr_count,
+    output logic        bin_rd_next,
+    output logic [1:0]  bin_rd_next_bank,
+    output logic        bin_wr_next,
+    output logic [1:0]  bin_wr_next_bank,
 
     output logic [3:0]  fill_column,
     output logic        sweep_req,
@@ -251,6 +255,12 @@ module pcd_binner (
     assign bin_rd_bank = s1_bank;
     assign bin_rd_addr = s1_height;
 
+    // Stage 1 loads in every cycle that an event can enter it, so its inputs
+    // give the next cycle's read. A forwarded voxel still opens the port's
+    // clock for a cycle without a read.
+    assign bin_rd_next      = input_leave && !input_close && !input_discard;
+    assign bin_rd_next_bank = fill_bank;
+
     // stage 2: read in flight
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -315,6 +325,9 @@ module pcd_binner (
     assign bin_wr_addr  = s3_height;
     assign bin_wr_lane  = s3_lane;
     assign bin_wr_count = new_count;
+
+    assign bin_wr_next      = s2_count;
+    assign bin_wr_next_bank = s2_bank;
 
     // counts of the last two writes, for forwarding
     always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -1,6 +1,7 @@
 module pcd_count_plane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     output logic        clear_done,
 
     input  logic        bin_rd_en,
@@ -12,6 +13,10 @@ module pcd_count_plane (
     input  logic [8:0]  bin_wr_addr,
     input  logic [1:0]  bin_wr_lane,
     input  logic [7:0]  bin_wr_count,
+    input  logic        bin_rd_next,
+    input  logic [1:0]  bin_rd_next_bank,
+    input  logic        bin_wr_next,
+    input  logic [1:0]  bin_wr_next_bank,
 
     input  logic        sweep_rd_en,
     input  logic [8:0]  sweep_rd_addr,
@@ -20,7 +25,11 @@ module pcd_count_plane (
     output logic [7:0]  sweep_new_count,
     output logic [7:0]  sweep_ret_count,
     input  logic        sweep_clr_en,
-    input  logic [8:0]  sweep_clr_addr
+    input  logic [8:0]  sweep_clr_addr,
+    input  logic        sweep_rd_next,
+    input  logic        sweep_clr_next,
+    input  logic [3:0]  sweep_new_column_next,
+    input  logic [3:0]  sweep_ret_column_next
 );
 
     logic [8:0]  clear_addr;
@@ -51,6 +60,12 @@ module pcd_count_plane (
     logic [31:0] ret_word;
     logic [3:0]  bin_banks;
     logic [3:0]  sweep_banks;
+
+    logic        clear_next;
+    logic [1:0]  new_bank_next;
+    logic [1:0]  ret_bank_next;
+    logic [2:0]  bank_rd_next;
+    logic [2:0]  bank_wr_next;
 
     // reset clear of every address
     always_ff @(posedge clk or negedge rst_n) begin
@@ -101,40 +116,64 @@ module pcd_count_plane (
         end
     end
 
+    // port use in the next cycle, for each port's clock gate
+    assign clear_next    = !clear_done && clear_addr != 9'd511;
+    assign new_bank_next = 2'(sweep_new_column_next % 4'd3);
+    assign ret_bank_next = 2'(sweep_ret_column_next % 4'd3);
+
+    always_comb begin
+        for (int bank = 0; bank < 3; bank++) begin
+            bank_rd_next[bank] = (bin_rd_next && bin_rd_next_bank == 2'(bank))
+                              || (sweep_rd_next && (new_bank_next == 2'(bank) || ret_bank_next == 2'(bank)));
+            bank_wr_next[bank] = clear_next
+                              || (bin_wr_next && bin_wr_next_bank == 2'(bank))
+                              || (sweep_clr_next && ret_bank_next == 2'(bank));
+        end
+    end
+
     pcd_sram_512x32 u_bank0 (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .rd_en   (bank_rd_en[0]),
-        .rd_addr (bank_rd_addr[0]),
-        .rd_data (bank_rd_data[0]),
-        .wr_en   (bank_wr_en[0]),
-        .wr_addr (bank_wr_addr[0]),
-        .wr_mask (bank_wr_mask[0]),
-        .wr_data (bank_wr_data[0])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .rd_en       (bank_rd_en[0]),
+        .rd_en_next  (bank_rd_next[0]),
+        .rd_addr     (bank_rd_addr[0]),
+        .rd_data     (bank_rd_data[0]),
+        .wr_en       (bank_wr_en[0]),
+        .wr_en_next  (bank_wr_next[0]),
+        .wr_addr     (bank_wr_addr[0]),
+        .wr_mask     (bank_wr_mask[0]),
+        .wr_data     (bank_wr_data[0])
     );
 
     pcd_sram_512x32 u_bank1 (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .rd_en   (bank_rd_en[1]),
-        .rd_addr (bank_rd_addr[1]),
-        .rd_data (bank_rd_data[1]),
-        .wr_en   (bank_wr_en[1]),
-        .wr_addr (bank_wr_addr[1]),
-        .wr_mask (bank_wr_mask[1]),
-        .wr_data (bank_wr_data[1])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .rd_en       (bank_rd_en[1]),
+        .rd_en_next  (bank_rd_next[1]),
+        .rd_addr     (bank_rd_addr[1]),
+        .rd_data     (bank_rd_data[1]),
+        .wr_en       (bank_wr_en[1]),
+        .wr_en_next  (bank_wr_next[1]),
+        .wr_addr     (bank_wr_addr[1]),
+        .wr_mask     (bank_wr_mask[1]),
+        .wr_data     (bank_wr_data[1])
     );
 
     pcd_sram_512x32 u_bank2 (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .rd_en   (bank_rd_en[2]),
-        .rd_addr (bank_rd_addr[2]),
-        .rd_data (bank_rd_data[2]),
-        .wr_en   (bank_wr_en[2]),
-        .wr_addr (bank_wr_addr[2]),
-        .wr_mask (bank_wr_mask[2]),
-        .wr_data (bank_wr_data[2])
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .rd_en       (bank_rd_en[2]),
+        .rd_en_next  (bank_rd_next[2]),
+        .rd_addr     (bank_rd_addr[2]),
+        .rd_data     (bank_rd_data[2]),
+        .wr_en       (bank_wr_en[2]),
+        .wr_en_next  (bank_wr_next[2]),
+        .wr_addr     (bank_wr_addr[2]),
+        .wr_mask     (bank_wr_mask[2]),
+        .wr_data     (bank_wr_data[2])
     );
 
     // read data select, following each read to its data

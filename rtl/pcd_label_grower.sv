@@ -10,6 +10,7 @@ module pcd_label_grower #(
     input  logic        gr_beam,
     input  logic [14:0] gr_tag,
     input  logic        gr_issue,
+    input  logic        gr_issue_next,
     input  logic [8:0]  gr_issue_addr,
     input  logic        gr_bin_valid,
     input  logic [8:0]  gr_bin_height,
@@ -47,6 +48,7 @@ module pcd_label_grower #(
 
     logic [8:0]  clear_addr;
     logic        label_wr_en;
+    logic        label_wr_next;
     logic [8:0]  label_wr_addr;
     logic [3:0]  label_wr_mask;
     logic [31:0] label_wr_data;
@@ -169,16 +171,22 @@ module pcd_label_grower #(
     assign label_wr_mask = !clear_done ? 4'b1111 : (beam ? 4'b1100 : 4'b0011);
     assign label_wr_data = clear_done ? {10'd0, write_label, 10'd0, write_label} : 32'd0;
 
+    // a decided bin is written in the cycle after it
+    assign label_wr_next = (!clear_done && clear_addr != 9'd511) || gr_bin_valid;
+
     pcd_sram_512x32 u_labels (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .rd_en   (gr_issue),
-        .rd_addr (gr_issue_addr),
-        .rd_data (label_rd_data),
-        .wr_en   (label_wr_en),
-        .wr_addr (label_wr_addr),
-        .wr_mask (label_wr_mask),
-        .wr_data (label_wr_data)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .rd_en       (gr_issue),
+        .rd_en_next  (gr_issue_next),
+        .rd_addr     (gr_issue_addr),
+        .rd_data     (label_rd_data),
+        .wr_en       (label_wr_en),
+        .wr_en_next  (label_wr_next),
+        .wr_addr     (label_wr_addr),
+        .wr_mask     (label_wr_mask),
+        .wr_data     (label_wr_data)
     );
 
     // previous labels arrive two cycles after the issue

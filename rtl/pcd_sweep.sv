@@ -21,6 +21,10 @@ module pcd_sweep (
     output logic [8:0]  cp0_clr_addr,
     input  logic [7:0]  cp0_new_count,
     input  logic [7:0]  cp0_ret_count,
+    output logic        cp0_rd_next,
+    output logic        cp0_clr_next,
+    output logic [3:0]  cp0_new_column_next,
+    output logic [3:0]  cp0_ret_column_next,
 
     output logic        cp1_rd_en,
     output logic [8:0]  cp1_rd_addr,
@@ -30,6 +34,10 @@ module pcd_sweep (
     output logic [8:0]  cp1_clr_addr,
     input  logic [7:0]  cp1_new_count,
     input  logic [7:0]  cp1_ret_count,
+    output logic        cp1_rd_next,
+    output logic        cp1_clr_next,
+    output logic [3:0]  cp1_new_column_next,
+    output logic [3:0]  cp1_ret_column_next,
 
     output logic [1:0]  bg_start,
     output logic [1:0]  bg_bin_valid,
@@ -42,6 +50,7 @@ module pcd_sweep (
     output logic [14:0] gr_tag,
     output logic        gr_beam,
     output logic        gr_issue,
+    output logic        gr_issue_next,
     output logic [8:0]  gr_issue_addr,
     output logic        gr_bin_valid,
     output logic [8:0]  gr_bin_height,
@@ -119,6 +128,12 @@ module pcd_sweep (
 
     logic        gated_clk;
     logic        gate_enable;
+
+    // port use in the next cycle
+    logic        read_next;
+    logic        beam_next;
+    logic        arrive_real_next;
+    logic        sums_wr_next;
 
     // request registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -265,6 +280,20 @@ module pcd_sweep (
     assign cp0_rd_addr = issue_bin[8:0];
     assign cp1_rd_addr = issue_bin[8:0];
 
+    // Reads in the next cycle, for the SRAM clock gates. The credit is left
+    // out, so a cycle without credit still opens the read ports.
+    assign read_next = launch || (state == RUN && !(issue_bin[9] || (issue_any && issue_bin[8:0] == 9'd511)));
+    assign beam_next = launch ? launch_beam : gr_beam;
+
+    assign gr_issue_next = read_next;
+    assign cp0_rd_next   = read_next && !beam_next;
+    assign cp1_rd_next   = read_next && beam_next;
+
+    assign cp0_new_column_next = (launch && !launch_beam) ? launch_column : cp0_new_column;
+    assign cp0_ret_column_next = (launch && !launch_beam) ? retire_column : cp0_ret_column;
+    assign cp1_new_column_next = (launch && launch_beam) ? launch_column : cp1_new_column;
+    assign cp1_ret_column_next = (launch && launch_beam) ? retire_column : cp1_ret_column;
+
     // every later stage moves with the read data, never with a later issue
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -323,16 +352,25 @@ module pcd_sweep (
         end
     end
 
+    // writes in the next cycle
+    assign arrive_real_next = delay1_valid && !delay1_bin[9];
+    assign sums_wr_next     = (state == CLEAR && clear_addr != 9'd511) || arrive_real_next;
+    assign cp0_clr_next     = arrive_real_next && !beam_next;
+    assign cp1_clr_next     = arrive_real_next && beam_next;
+
     pcd_sram_512x32 u_sums (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .rd_en   (issue_real),
-        .rd_addr (issue_bin[8:0]),
-        .rd_data (sums_rd_data),
-        .wr_en   (sums_wr_en),
-        .wr_addr (sums_wr_addr),
-        .wr_mask (sums_wr_mask),
-        .wr_data (sums_wr_data)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .rd_en       (issue_real),
+        .rd_en_next  (read_next),
+        .rd_addr     (issue_bin[8:0]),
+        .rd_data     (sums_rd_data),
+        .wr_en       (sums_wr_en),
+        .wr_en_next  (sums_wr_next),
+        .wr_addr     (sums_wr_addr),
+        .wr_mask     (sums_wr_mask),
+        .wr_data     (sums_wr_data)
     );
 
     // retiring column clear, alongside the sum write

@@ -57,6 +57,10 @@ module santee_pcd #(
     logic [8:0]  bin0_wr_addr;
     logic [1:0]  bin0_wr_lane;
     logic [7:0]  bin0_wr_count;
+    logic        bin0_rd_next;
+    logic [1:0]  bin0_rd_next_bank;
+    logic        bin0_wr_next;
+    logic [1:0]  bin0_wr_next_bank;
     logic [3:0]  fill_column0;
     logic        req0;
     logic [3:0]  req0_column;
@@ -73,6 +77,10 @@ module santee_pcd #(
     logic [8:0]  bin1_wr_addr;
     logic [1:0]  bin1_wr_lane;
     logic [7:0]  bin1_wr_count;
+    logic        bin1_rd_next;
+    logic [1:0]  bin1_rd_next_bank;
+    logic        bin1_wr_next;
+    logic [1:0]  bin1_wr_next_bank;
     logic [3:0]  fill_column1;
     logic        req1;
     logic [3:0]  req1_column;
@@ -88,6 +96,10 @@ module santee_pcd #(
     logic [8:0]  cp0_clr_addr;
     logic [7:0]  cp0_new_count;
     logic [7:0]  cp0_ret_count;
+    logic        cp0_rd_next;
+    logic        cp0_clr_next;
+    logic [3:0]  cp0_new_column_next;
+    logic [3:0]  cp0_ret_column_next;
 
     logic        cp1_rd_en;
     logic [8:0]  cp1_rd_addr;
@@ -97,6 +109,10 @@ module santee_pcd #(
     logic [8:0]  cp1_clr_addr;
     logic [7:0]  cp1_new_count;
     logic [7:0]  cp1_ret_count;
+    logic        cp1_rd_next;
+    logic        cp1_clr_next;
+    logic [3:0]  cp1_new_column_next;
+    logic [3:0]  cp1_ret_column_next;
 
     logic [1:0]  bg_start;
     logic [1:0]  bg_bin_valid;
@@ -111,6 +127,7 @@ module santee_pcd #(
     logic [14:0] gr_tag;
     logic        gr_beam;
     logic        gr_issue;
+    logic        gr_issue_next;
     logic [8:0]  gr_issue_addr;
     logic        gr_bin_valid;
     logic [8:0]  gr_bin_height;
@@ -167,6 +184,10 @@ module santee_pcd #(
         .bin_wr_addr      (bin0_wr_addr),
         .bin_wr_lane      (bin0_wr_lane),
         .bin_wr_count     (bin0_wr_count),
+        .bin_rd_next      (bin0_rd_next),
+        .bin_rd_next_bank (bin0_rd_next_bank),
+        .bin_wr_next      (bin0_wr_next),
+        .bin_wr_next_bank (bin0_wr_next_bank),
         .fill_column      (fill_column0),
         .sweep_req        (req0),
         .sweep_req_column (req0_column),
@@ -176,26 +197,35 @@ module santee_pcd #(
     );
 
     pcd_count_plane u_count_plane0 (
-        .clk              (clk),
-        .rst_n            (core_reset_n),
-        .clear_done       (plane0_clear_done),
-        .bin_rd_en        (bin0_rd_en),
-        .bin_rd_bank      (bin0_rd_bank),
-        .bin_rd_addr      (bin0_rd_addr),
-        .bin_rd_data      (bin0_rd_data),
-        .bin_wr_en        (bin0_wr_en),
-        .bin_wr_bank      (bin0_wr_bank),
-        .bin_wr_addr      (bin0_wr_addr),
-        .bin_wr_lane      (bin0_wr_lane),
-        .bin_wr_count     (bin0_wr_count),
-        .sweep_rd_en      (cp0_rd_en),
-        .sweep_rd_addr    (cp0_rd_addr),
-        .sweep_new_column (cp0_new_column),
-        .sweep_ret_column (cp0_ret_column),
-        .sweep_new_count  (cp0_new_count),
-        .sweep_ret_count  (cp0_ret_count),
-        .sweep_clr_en     (cp0_clr_en),
-        .sweep_clr_addr   (cp0_clr_addr)
+        .clk                   (clk),
+        .rst_n                 (core_reset_n),
+        .test_enable           (scan_en),
+        .clear_done            (plane0_clear_done),
+        .bin_rd_en             (bin0_rd_en),
+        .bin_rd_bank           (bin0_rd_bank),
+        .bin_rd_addr           (bin0_rd_addr),
+        .bin_rd_data           (bin0_rd_data),
+        .bin_wr_en             (bin0_wr_en),
+        .bin_wr_bank           (bin0_wr_bank),
+        .bin_wr_addr           (bin0_wr_addr),
+        .bin_wr_lane           (bin0_wr_lane),
+        .bin_wr_count          (bin0_wr_count),
+        .sweep_rd_en           (cp0_rd_en),
+        .sweep_rd_addr         (cp0_rd_addr),
+        .sweep_new_column      (cp0_new_column),
+        .sweep_ret_column      (cp0_ret_column),
+        .sweep_new_count       (cp0_new_count),
+        .sweep_ret_count       (cp0_ret_count),
+        .sweep_clr_en          (cp0_clr_en),
+        .sweep_clr_addr        (cp0_clr_addr),
+        .bin_rd_next           (bin0_rd_next),
+        .bin_rd_next_bank      (bin0_rd_next_bank),
+        .bin_wr_next           (bin0_wr_next),
+        .bin_wr_next_bank      (bin0_wr_next_bank),
+        .sweep_rd_next         (cp0_rd_next),
+        .sweep_clr_next        (cp0_clr_next),
+        .sweep_new_column_next (cp0_new_column_next),
+        .sweep_ret_column_next (cp0_ret_column_next)
     );
 
     // beam 1 binning
@@ -217,6 +247,10 @@ module santee_pcd #(
         .bin_wr_addr      (bin1_wr_addr),
         .bin_wr_lane      (bin1_wr_lane),
         .bin_wr_count     (bin1_wr_count),
+        .bin_rd_next      (bin1_rd_next),
+        .bin_rd_next_bank (bin1_rd_next_bank),
+        .bin_wr_next      (bin1_wr_next),
+        .bin_wr_next_bank (bin1_wr_next_bank),
         .fill_column      (fill_column1),
         .sweep_req        (req1),
         .sweep_req_column (req1_column),
@@ -226,79 +260,97 @@ module santee_pcd #(
     );
 
     pcd_count_plane u_count_plane1 (
-        .clk              (clk),
-        .rst_n            (core_reset_n),
-        .clear_done       (plane1_clear_done),
-        .bin_rd_en        (bin1_rd_en),
-        .bin_rd_bank      (bin1_rd_bank),
-        .bin_rd_addr      (bin1_rd_addr),
-        .bin_rd_data      (bin1_rd_data),
-        .bin_wr_en        (bin1_wr_en),
-        .bin_wr_bank      (bin1_wr_bank),
-        .bin_wr_addr      (bin1_wr_addr),
-        .bin_wr_lane      (bin1_wr_lane),
-        .bin_wr_count     (bin1_wr_count),
-        .sweep_rd_en      (cp1_rd_en),
-        .sweep_rd_addr    (cp1_rd_addr),
-        .sweep_new_column (cp1_new_column),
-        .sweep_ret_column (cp1_ret_column),
-        .sweep_new_count  (cp1_new_count),
-        .sweep_ret_count  (cp1_ret_count),
-        .sweep_clr_en     (cp1_clr_en),
-        .sweep_clr_addr   (cp1_clr_addr)
+        .clk                   (clk),
+        .rst_n                 (core_reset_n),
+        .test_enable           (scan_en),
+        .clear_done            (plane1_clear_done),
+        .bin_rd_en             (bin1_rd_en),
+        .bin_rd_bank           (bin1_rd_bank),
+        .bin_rd_addr           (bin1_rd_addr),
+        .bin_rd_data           (bin1_rd_data),
+        .bin_wr_en             (bin1_wr_en),
+        .bin_wr_bank           (bin1_wr_bank),
+        .bin_wr_addr           (bin1_wr_addr),
+        .bin_wr_lane           (bin1_wr_lane),
+        .bin_wr_count          (bin1_wr_count),
+        .sweep_rd_en           (cp1_rd_en),
+        .sweep_rd_addr         (cp1_rd_addr),
+        .sweep_new_column      (cp1_new_column),
+        .sweep_ret_column      (cp1_ret_column),
+        .sweep_new_count       (cp1_new_count),
+        .sweep_ret_count       (cp1_ret_count),
+        .sweep_clr_en          (cp1_clr_en),
+        .sweep_clr_addr        (cp1_clr_addr),
+        .bin_rd_next           (bin1_rd_next),
+        .bin_rd_next_bank      (bin1_rd_next_bank),
+        .bin_wr_next           (bin1_wr_next),
+        .bin_wr_next_bank      (bin1_wr_next_bank),
+        .sweep_rd_next         (cp1_rd_next),
+        .sweep_clr_next        (cp1_clr_next),
+        .sweep_new_column_next (cp1_new_column_next),
+        .sweep_ret_column_next (cp1_ret_column_next)
     );
 
     // column sweep
     pcd_sweep u_sweep (
-        .clk             (clk),
-        .rst_n           (core_reset_n),
-        .test_enable     (scan_en),
-        .clear_done      (sweep_clear_done),
-        .req0            (req0),
-        .req0_column     (req0_column),
-        .req0_tag        (req0_tag),
-        .req1            (req1),
-        .req1_column     (req1_column),
-        .req1_tag        (req1_tag),
-        .done0           (done0),
-        .done1           (done1),
-        .cp0_rd_en       (cp0_rd_en),
-        .cp0_rd_addr     (cp0_rd_addr),
-        .cp0_new_column  (cp0_new_column),
-        .cp0_ret_column  (cp0_ret_column),
-        .cp0_clr_en      (cp0_clr_en),
-        .cp0_clr_addr    (cp0_clr_addr),
-        .cp0_new_count   (cp0_new_count),
-        .cp0_ret_count   (cp0_ret_count),
-        .cp1_rd_en       (cp1_rd_en),
-        .cp1_rd_addr     (cp1_rd_addr),
-        .cp1_new_column  (cp1_new_column),
-        .cp1_ret_column  (cp1_ret_column),
-        .cp1_clr_en      (cp1_clr_en),
-        .cp1_clr_addr    (cp1_clr_addr),
-        .cp1_new_count   (cp1_new_count),
-        .cp1_ret_count   (cp1_ret_count),
-        .bg_start        (bg_start),
-        .bg_bin_valid    (bg_bin_valid),
-        .bg_density      (bg_density),
-        .bg_end          (bg_end),
-        .threshold0      (threshold0),
-        .threshold1      (threshold1),
-        .gr_start        (gr_start),
-        .gr_tag          (gr_tag),
-        .gr_beam         (gr_beam),
-        .gr_issue        (gr_issue),
-        .gr_issue_addr   (gr_issue_addr),
-        .gr_bin_valid    (gr_bin_valid),
-        .gr_bin_height   (gr_bin_height),
-        .gr_bin_density  (gr_bin_density),
-        .gr_bin_count    (gr_bin_count),
-        .gr_bin_signal   (gr_bin_signal),
-        .gr_bins_end     (gr_bins_end),
-        .gr_closure_done (gr_closure_done),
-        .gr_bin_retire   (gr_bin_retire),
-        .fifo_free0      (fifo_free0),
-        .fifo_free1      (fifo_free1)
+        .clk                 (clk),
+        .rst_n               (core_reset_n),
+        .test_enable         (scan_en),
+        .clear_done          (sweep_clear_done),
+        .req0                (req0),
+        .req0_column         (req0_column),
+        .req0_tag            (req0_tag),
+        .req1                (req1),
+        .req1_column         (req1_column),
+        .req1_tag            (req1_tag),
+        .done0               (done0),
+        .done1               (done1),
+        .cp0_rd_en           (cp0_rd_en),
+        .cp0_rd_addr         (cp0_rd_addr),
+        .cp0_new_column      (cp0_new_column),
+        .cp0_ret_column      (cp0_ret_column),
+        .cp0_clr_en          (cp0_clr_en),
+        .cp0_clr_addr        (cp0_clr_addr),
+        .cp0_new_count       (cp0_new_count),
+        .cp0_ret_count       (cp0_ret_count),
+        .cp0_rd_next         (cp0_rd_next),
+        .cp0_clr_next        (cp0_clr_next),
+        .cp0_new_column_next (cp0_new_column_next),
+        .cp0_ret_column_next (cp0_ret_column_next),
+        .cp1_rd_en           (cp1_rd_en),
+        .cp1_rd_addr         (cp1_rd_addr),
+        .cp1_new_column      (cp1_new_column),
+        .cp1_ret_column      (cp1_ret_column),
+        .cp1_clr_en          (cp1_clr_en),
+        .cp1_clr_addr        (cp1_clr_addr),
+        .cp1_new_count       (cp1_new_count),
+        .cp1_ret_count       (cp1_ret_count),
+        .cp1_rd_next         (cp1_rd_next),
+        .cp1_clr_next        (cp1_clr_next),
+        .cp1_new_column_next (cp1_new_column_next),
+        .cp1_ret_column_next (cp1_ret_column_next),
+        .bg_start            (bg_start),
+        .bg_bin_valid        (bg_bin_valid),
+        .bg_density          (bg_density),
+        .bg_end              (bg_end),
+        .threshold0          (threshold0),
+        .threshold1          (threshold1),
+        .gr_start            (gr_start),
+        .gr_tag              (gr_tag),
+        .gr_beam             (gr_beam),
+        .gr_issue            (gr_issue),
+        .gr_issue_next       (gr_issue_next),
+        .gr_issue_addr       (gr_issue_addr),
+        .gr_bin_valid        (gr_bin_valid),
+        .gr_bin_height       (gr_bin_height),
+        .gr_bin_density      (gr_bin_density),
+        .gr_bin_count        (gr_bin_count),
+        .gr_bin_signal       (gr_bin_signal),
+        .gr_bins_end         (gr_bins_end),
+        .gr_closure_done     (gr_closure_done),
+        .gr_bin_retire       (gr_bin_retire),
+        .fifo_free0          (fifo_free0),
+        .fifo_free1          (fifo_free1)
     );
 
     // background trackers
@@ -342,6 +394,7 @@ module santee_pcd #(
         .gr_beam         (gr_beam),
         .gr_tag          (gr_tag),
         .gr_issue        (gr_issue),
+        .gr_issue_next   (gr_issue_next),
         .gr_issue_addr   (gr_issue_addr),
         .gr_bin_valid    (gr_bin_valid),
         .gr_bin_height   (gr_bin_height),

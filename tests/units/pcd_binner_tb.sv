@@ -20,6 +20,10 @@ module pcd_binner_tb;
     logic [8:0]  bin_wr_addr;
     logic [1:0]  bin_wr_lane;
     logic [7:0]  bin_wr_count;
+    logic        bin_rd_next;
+    logic [1:0]  bin_rd_next_bank;
+    logic        bin_wr_next;
+    logic [1:0]  bin_wr_next_bank;
     logic [3:0]  fill_column;
     logic        sweep_req;
     logic [3:0]  sweep_req_column;
@@ -36,6 +40,10 @@ module pcd_binner_tb;
     logic [7:0]  sweep_ret_count;
     logic        sweep_clr_en;
     logic [8:0]  sweep_clr_addr;
+    logic        sweep_rd_next;
+    logic        sweep_clr_next;
+    logic [3:0]  sweep_new_column_next;
+    logic [3:0]  sweep_ret_column_next;
 
     assign start_enable = clear_done && config_valid;
 
@@ -57,6 +65,10 @@ module pcd_binner_tb;
         .bin_wr_addr      (bin_wr_addr),
         .bin_wr_lane      (bin_wr_lane),
         .bin_wr_count     (bin_wr_count),
+        .bin_rd_next      (bin_rd_next),
+        .bin_rd_next_bank (bin_rd_next_bank),
+        .bin_wr_next      (bin_wr_next),
+        .bin_wr_next_bank (bin_wr_next_bank),
         .fill_column      (fill_column),
         .sweep_req        (sweep_req),
         .sweep_req_column (sweep_req_column),
@@ -66,26 +78,35 @@ module pcd_binner_tb;
     );
 
     pcd_count_plane plane (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .clear_done       (clear_done),
-        .bin_rd_en        (bin_rd_en),
-        .bin_rd_bank      (bin_rd_bank),
-        .bin_rd_addr      (bin_rd_addr),
-        .bin_rd_data      (bin_rd_data),
-        .bin_wr_en        (bin_wr_en),
-        .bin_wr_bank      (bin_wr_bank),
-        .bin_wr_addr      (bin_wr_addr),
-        .bin_wr_lane      (bin_wr_lane),
-        .bin_wr_count     (bin_wr_count),
-        .sweep_rd_en      (sweep_rd_en),
-        .sweep_rd_addr    (sweep_rd_addr),
-        .sweep_new_column (sweep_new_column),
-        .sweep_ret_column (sweep_ret_column),
-        .sweep_new_count  (sweep_new_count),
-        .sweep_ret_count  (sweep_ret_count),
-        .sweep_clr_en     (sweep_clr_en),
-        .sweep_clr_addr   (sweep_clr_addr)
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .test_enable           (1'b0),
+        .clear_done            (clear_done),
+        .bin_rd_en             (bin_rd_en),
+        .bin_rd_bank           (bin_rd_bank),
+        .bin_rd_addr           (bin_rd_addr),
+        .bin_rd_data           (bin_rd_data),
+        .bin_wr_en             (bin_wr_en),
+        .bin_wr_bank           (bin_wr_bank),
+        .bin_wr_addr           (bin_wr_addr),
+        .bin_wr_lane           (bin_wr_lane),
+        .bin_wr_count          (bin_wr_count),
+        .sweep_rd_en           (sweep_rd_en),
+        .sweep_rd_addr         (sweep_rd_addr),
+        .sweep_new_column      (sweep_new_column),
+        .sweep_ret_column      (sweep_ret_column),
+        .sweep_new_count       (sweep_new_count),
+        .sweep_ret_count       (sweep_ret_count),
+        .sweep_clr_en          (sweep_clr_en),
+        .sweep_clr_addr        (sweep_clr_addr),
+        .bin_rd_next           (bin_rd_next),
+        .bin_rd_next_bank      (bin_rd_next_bank),
+        .bin_wr_next           (bin_wr_next),
+        .bin_wr_next_bank      (bin_wr_next_bank),
+        .sweep_rd_next         (sweep_rd_next),
+        .sweep_clr_next        (sweep_clr_next),
+        .sweep_new_column_next (sweep_new_column_next),
+        .sweep_ret_column_next (sweep_ret_column_next)
     );
 
     int errors = 0;
@@ -266,24 +287,28 @@ module pcd_binner_tb;
     int         sweep_snapshot [512];
 
     pcd_sweep_stub u_sweep (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .sweep_req        (sweep_req),
-        .sweep_req_column (sweep_req_column),
-        .sweep_done       (sweep_done),
-        .sweep_rd_en      (sweep_rd_en),
-        .sweep_rd_addr    (sweep_rd_addr),
-        .sweep_new_column (sweep_new_column),
-        .sweep_ret_column (sweep_ret_column),
-        .sweep_new_count  (sweep_new_count),
-        .sweep_clr_en     (sweep_clr_en),
-        .sweep_clr_addr   (sweep_clr_addr),
-        .read_delay_max   (sweep_delay_max),
-        .done_delay_max   (done_delay_max),
-        .busy             (sweep_busy),
-        .read_valid       (read_valid),
-        .read_addr        (read_addr),
-        .read_count       (read_count)
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .sweep_req             (sweep_req),
+        .sweep_req_column      (sweep_req_column),
+        .sweep_done            (sweep_done),
+        .sweep_rd_en           (sweep_rd_en),
+        .sweep_rd_addr         (sweep_rd_addr),
+        .sweep_new_column      (sweep_new_column),
+        .sweep_ret_column      (sweep_ret_column),
+        .sweep_new_count       (sweep_new_count),
+        .sweep_clr_en          (sweep_clr_en),
+        .sweep_clr_addr        (sweep_clr_addr),
+        .sweep_rd_next         (sweep_rd_next),
+        .sweep_clr_next        (sweep_clr_next),
+        .sweep_new_column_next (sweep_new_column_next),
+        .sweep_ret_column_next (sweep_ret_column_next),
+        .read_delay_max        (sweep_delay_max),
+        .done_delay_max        (done_delay_max),
+        .busy                  (sweep_busy),
+        .read_valid            (read_valid),
+        .read_addr             (read_addr),
+        .read_count            (read_count)
     );
 
     always @(posedge clk) begin

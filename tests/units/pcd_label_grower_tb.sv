@@ -48,6 +48,7 @@ module pcd_label_grower_tb;
         .gr_beam         (gr_beam),
         .gr_tag          (gr_tag),
         .gr_issue        (gr_issue),
+        .gr_issue_next   (1'b1),
         .gr_issue_addr   (gr_issue_addr),
         .gr_bin_valid    (gr_bin_valid),
         .gr_bin_height   (gr_bin_height),

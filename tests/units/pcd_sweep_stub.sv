@@ -12,6 +12,10 @@ module pcd_sweep_stub (
     input  logic [7:0] sweep_new_count,
     output logic       sweep_clr_en,
     output logic [8:0] sweep_clr_addr,
+    output logic       sweep_rd_next,
+    output logic       sweep_clr_next,
+    output logic [3:0] sweep_new_column_next,
+    output logic [3:0] sweep_ret_column_next,
     input  int         read_delay_max,
     input  int         done_delay_max,
     output logic       busy,
@@ -27,6 +31,12 @@ module pcd_sweep_stub (
     int done_wait;
     int next_bin;
     bit done_pending;
+
+    // the plane's read and write clocks stay open for the sweep's banks
+    assign sweep_rd_next = 1'b1;
+    assign sweep_clr_next = 1'b1;
+    assign sweep_new_column_next = sweep_req ? sweep_req_column : sweep_new_column;
+    assign sweep_ret_column_next = sweep_req ? 4'((int'(sweep_req_column) + 2) % 12) : sweep_ret_column;
 
     // reads the closed column once, clearing each bin two cycles after its read
     always @(posedge clk or negedge rst_n) begin

@@ -33,6 +33,11 @@ module pcd_sweep_tb;
     logic [14:0] gr_tag;
     logic        gr_beam;
     logic        gr_issue;
+    logic        gr_issue_next;
+    logic [1:0]  cp_rd_next;
+    logic [1:0]  cp_clr_next;
+    logic [3:0]  cp_new_column_next [2];
+    logic [3:0]  cp_ret_column_next [2];
     logic [8:0]  gr_issue_addr;
     logic        gr_bin_valid;
     logic [8:0]  gr_bin_height;
@@ -50,55 +55,64 @@ module pcd_sweep_tb;
     logic [31:0] label_data [2];
 
     pcd_sweep dut (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .test_enable     (1'b0),
-        .clear_done      (clear_done),
-        .req0            (req[0]),
-        .req0_column     (req_column[0]),
-        .req0_tag        (req_tag[0]),
-        .req1            (req[1]),
-        .req1_column     (req_column[1]),
-        .req1_tag        (req_tag[1]),
-        .done0           (done[0]),
-        .done1           (done[1]),
-        .cp0_rd_en       (cp_rd_en[0]),
-        .cp0_rd_addr     (cp_rd_addr[0]),
-        .cp0_new_column  (cp_new_column[0]),
-        .cp0_ret_column  (cp_ret_column[0]),
-        .cp0_clr_en      (cp_clr_en[0]),
-        .cp0_clr_addr    (cp_clr_addr[0]),
-        .cp0_new_count   (cp_new_count[0]),
-        .cp0_ret_count   (cp_ret_count[0]),
-        .cp1_rd_en       (cp_rd_en[1]),
-        .cp1_rd_addr     (cp_rd_addr[1]),
-        .cp1_new_column  (cp_new_column[1]),
-        .cp1_ret_column  (cp_ret_column[1]),
-        .cp1_clr_en      (cp_clr_en[1]),
-        .cp1_clr_addr    (cp_clr_addr[1]),
-        .cp1_new_count   (cp_new_count[1]),
-        .cp1_ret_count   (cp_ret_count[1]),
-        .bg_start        (bg_start),
-        .bg_bin_valid    (bg_bin_valid),
-        .bg_density      (bg_density),
-        .bg_end          (bg_end),
-        .threshold0      (threshold[0]),
-        .threshold1      (threshold[1]),
-        .gr_start        (gr_start),
-        .gr_tag          (gr_tag),
-        .gr_beam         (gr_beam),
-        .gr_issue        (gr_issue),
-        .gr_issue_addr   (gr_issue_addr),
-        .gr_bin_valid    (gr_bin_valid),
-        .gr_bin_height   (gr_bin_height),
-        .gr_bin_density  (gr_bin_density),
-        .gr_bin_count    (gr_bin_count),
-        .gr_bin_signal   (gr_bin_signal),
-        .gr_bins_end     (gr_bins_end),
-        .gr_closure_done (gr_closure_done),
-        .gr_bin_retire   (gr_bin_retire),
-        .fifo_free0      (fifo_free[0]),
-        .fifo_free1      (fifo_free[1])
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .test_enable         (1'b0),
+        .clear_done          (clear_done),
+        .req0                (req[0]),
+        .req0_column         (req_column[0]),
+        .req0_tag            (req_tag[0]),
+        .req1                (req[1]),
+        .req1_column         (req_column[1]),
+        .req1_tag            (req_tag[1]),
+        .done0               (done[0]),
+        .done1               (done[1]),
+        .cp0_rd_en           (cp_rd_en[0]),
+        .cp0_rd_addr         (cp_rd_addr[0]),
+        .cp0_new_column      (cp_new_column[0]),
+        .cp0_ret_column      (cp_ret_column[0]),
+        .cp0_clr_en          (cp_clr_en[0]),
+        .cp0_clr_addr        (cp_clr_addr[0]),
+        .cp0_new_count       (cp_new_count[0]),
+        .cp0_ret_count       (cp_ret_count[0]),
+        .cp0_rd_next         (cp_rd_next[0]),
+        .cp0_clr_next        (cp_clr_next[0]),
+        .cp0_new_column_next (cp_new_column_next[0]),
+        .cp0_ret_column_next (cp_ret_column_next[0]),
+        .cp1_rd_en           (cp_rd_en[1]),
+        .cp1_rd_addr         (cp_rd_addr[1]),
+        .cp1_new_column      (cp_new_column[1]),
+        .cp1_ret_column      (cp_ret_column[1]),
+        .cp1_clr_en          (cp_clr_en[1]),
+        .cp1_clr_addr        (cp_clr_addr[1]),
+        .cp1_new_count       (cp_new_count[1]),
+        .cp1_ret_count       (cp_ret_count[1]),
+        .cp1_rd_next         (cp_rd_next[1]),
+        .cp1_clr_next        (cp_clr_next[1]),
+        .cp1_new_column_next (cp_new_column_next[1]),
+        .cp1_ret_column_next (cp_ret_column_next[1]),
+        .bg_start            (bg_start),
+        .bg_bin_valid        (bg_bin_valid),
+        .bg_density          (bg_density),
+        .bg_end              (bg_end),
+        .threshold0          (threshold[0]),
+        .threshold1          (threshold[1]),
+        .gr_start            (gr_start),
+        .gr_tag              (gr_tag),
+        .gr_beam             (gr_beam),
+        .gr_issue            (gr_issue),
+        .gr_issue_next       (gr_issue_next),
+        .gr_issue_addr       (gr_issue_addr),
+        .gr_bin_valid        (gr_bin_valid),
+        .gr_bin_height       (gr_bin_height),
+        .gr_bin_density      (gr_bin_density),
+        .gr_bin_count        (gr_bin_count),
+        .gr_bin_signal       (gr_bin_signal),
+        .gr_bins_end         (gr_bins_end),
+        .gr_closure_done     (gr_closure_done),
+        .gr_bin_retire       (gr_bin_retire),
+        .fifo_free0          (fifo_free[0]),
+        .fifo_free1          (fifo_free[1])
     );
 
     pcd_count_plane_stub u_plane (
@@ -162,6 +176,34 @@ module pcd_sweep_tb;
         $error("cycle %0d: %s", cycle, message);
         errors++;
     endfunction
+
+    // The SRAM clock gates open one cycle ahead: every read and clear must
+    // have been announced, and the plane's columns must be as announced.
+    logic       issue_announced = 1'b0;
+    logic [1:0] read_announced = 2'b00;
+    logic [1:0] clear_announced = 2'b00;
+    logic [3:0] new_announced [2];
+    logic [3:0] ret_announced [2];
+    bit         announced_valid = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && announced_valid) begin
+            if (gr_issue && !issue_announced) fail("label plane read without its announcement");
+            for (int b = 0; b < 2; b++) begin
+                if (cp_rd_en[b] && !read_announced[b]) fail($sformatf("plane %0d read without its announcement", b));
+                if (cp_clr_en[b] && !clear_announced[b]) fail($sformatf("plane %0d clear without its announcement", b));
+                if (cp_new_column[b] != new_announced[b]) fail($sformatf("plane %0d new column differs from its announcement", b));
+                if (cp_ret_column[b] != ret_announced[b]) fail($sformatf("plane %0d retiring column differs from its announcement", b));
+            end
+            if (gr_issue_next != (cp_rd_next[0] || cp_rd_next[1])) fail("label plane and count plane announcements differ");
+        end
+        issue_announced <= gr_issue_next;
+        read_announced  <= cp_rd_next;
+        clear_announced <= cp_clr_next;
+        new_announced   <= cp_new_column_next;
+        ret_announced   <= cp_ret_column_next;
+        announced_valid <= rst_n;
+    end
 
     // reference and monitor state
     typedef struct {
