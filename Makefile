@@ -55,6 +55,29 @@ $(TOP_DIR)/santee_pcd_top-$(REVISION).png: $(TOP_DIR)/santee_pcd_top.def scripts
 	  $(TOP_OPENROAD) scripts/top/picture_top.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; false; }
 
+# proof that the grower's look-ahead queue holds at most 7 labels and always
+# the three that a decision reads, on the sweep and the grower with free
+# memory read data
+.PHONY: lookahead
+lookahead: tests/formal/lookahead.sby tests/formal/lookahead_top.sv tests/formal/clock_gate_open.sv \
+  tests/formal/sram_free.sv rtl/pcd_sweep.sv rtl/pcd_component_table.sv rtl/pcd_label_grower.sv
+	@mkdir -p build/formal
+	@cd tests/formal && timeout 600 sby -f -d $(abspath build/formal/lookahead) lookahead.sby \
+	  > $(abspath build/formal/lookahead.log) 2>&1; status=$$?; \
+	  grep -a -E 'summary: successful|DONE' $(abspath build/formal/lookahead.log); test $$status = 0
+
+# the same proof with a bound of 6 labels, which must not pass: induction
+# finds a state with 6 labels held and one arriving
+.PHONY: lookahead-bad
+lookahead-bad: tests/formal/lookahead.sby tests/formal/lookahead_top.sv
+	@mkdir -p build/formal
+	sed 's/--top lookahead_top$$/--top lookahead_top -G QUEUE_BOUND=6/' tests/formal/lookahead.sby > tests/formal/lookahead_bad.sby
+	@cd tests/formal && timeout 600 sby -f -d $(abspath build/formal/lookahead_bad) lookahead_bad.sby \
+	  > $(abspath build/formal/lookahead_bad.log) 2>&1; status=$$?; rm -f lookahead_bad.sby; \
+	  grep -a 'DONE' $(abspath build/formal/lookahead_bad.log); \
+	  test $$status != 0 && grep -qaE 'DONE \((FAIL|UNKNOWN)' $(abspath build/formal/lookahead_bad.log)
+	@echo "lookahead-bad: the proof did not pass with a bound of 6, as it must"
+
 # supply feed points for the sign-off command: both ends of every met5 strap of
 # VDD and VSS, written from the final DEFs into the files that the two
 # configurations include; supply-sources-check fails on a stale committed file.
@@ -319,7 +342,7 @@ signoff:
 	status=0; \
 	signoff run signoff/santee_pcd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/santee_pcd_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in xcheck xcheck-bad units latency latency-bad scan-faults clock-check-bad; do $(MAKE) $$check || status=1; done; \
+	for check in xcheck xcheck-bad units lookahead lookahead-bad latency latency-bad scan-faults clock-check-bad; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-floorplan REVISION=a CHECK_DEF=build/layout-a/santee_pcd.final.def || status=1; \
 	$(MAKE) check-floorplan REVISION=b CHECK_DEF=build/layout-b/santee_pcd.final.def || status=1; \
 	$(MAKE) check-chains scan-flush SCAN_NETLIST=$(call FINAL_NETLIST,a) SCAN_DIR=build/scan-a || status=1; \

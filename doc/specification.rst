@@ -271,8 +271,29 @@ a parallel compare over all entries. One lookup is therefore always final, and
 a merge is never counted twice. Adjacent bins of one column already share a
 label, so at most one merge occurs per bin. Assertions check that no alias
 entry points at another alias and that at most one merge occurs per bin. The
-next free entry is precomputed in a register, and the table's extent and count
-update one cycle after the decision.
+table's extent and count update one cycle after the decision.
+
+The look-ahead queue holds 7 labels. Because issue is the only stage that
+stalls, bin h is decided exactly five cycles after bin h+3 is issued, and a
+label arrives two cycles after its read. When bin h is decided, the queue
+therefore holds prev(h-1) at its head, prev(h) to prev(h+3), and at most
+prev(h+4) and prev(h+5) from the two cycles that follow the issue of bin
+h+3. Issue in every cycle reaches all 7. A credit stall delays every later
+stage alike and can only lower the count, so the 16 bins of the credit never
+enter the bound. The head left by a decision is read only when the decided
+bin has no label, and the last slot is refilled by an arrival or lies past
+the tail, so a merge renames neither. An assertion fails on an arrival that
+would make an eighth entry, and ``make lookahead`` proves it by induction on
+the sweep and the grower with free memory read data.
+
+Two allocations are never one cycle apart. A new label at bin h is found
+below bin h+1, which then inherits or merges, and consecutive decisions are
+always consecutive bins of one sweep, because a new sweep starts only after
+the closure and each beam has its own table. The lowest free entry is
+registered without excluding the entry being taken. It is offered again in
+the cycle after an allocation, when no allocation can follow, and is correct
+from the next cycle on. Assertions check that allocations are never
+consecutive and that every allocation takes a free entry.
 
 =======================  ========  =====================================
 entry field              bits      note

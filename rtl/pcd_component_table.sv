@@ -50,6 +50,7 @@ module pcd_component_table #(
     logic [DEPTH-1:0] loser_hit;
     logic [DEPTH-1:0] first_onehot;
     logic [DEPTH-1:0] free_entries;
+    logic [DEPTH-1:0] lowest_free;
 
     logic [5:0]       select_label;
     logic             entry_created;
@@ -215,7 +216,7 @@ module pcd_component_table #(
         end
     end
 
-    // lowest free entry, kept one allocation ahead
+    // lowest free entry
     function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] candidates);
         logic seen;
         lowest = '0;
@@ -236,24 +237,20 @@ module pcd_component_table #(
     endfunction
 
     assign free_entries = ~(live | merged | retired);
+    assign lowest_free  = lowest(free_entries);
 
-    logic [DEPTH-1:0] lowest_free;
-    logic [DEPTH-1:0] second_free;
-    logic [DEPTH-1:0] next_first;
-
-    assign lowest_free = lowest(free_entries);
-    assign second_free = lowest(free_entries & ~first_onehot);
-    assign next_first  = alloc ? second_free : lowest_free;
-
+    // an entry taken in this cycle still reads as free and is offered again
+    // in the next cycle, which is safe because allocations are never one
+    // cycle apart (the grower's next bin inherits the new label)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_onehot <= DEPTH'(1);
             free_label   <= 6'd1;
             free_valid   <= 1'b1;
         end else begin
-            first_onehot <= next_first;
-            free_label   <= encode(next_first);
-            free_valid   <= |next_first;
+            first_onehot <= lowest_free;
+            free_label   <= encode(lowest_free);
+            free_valid   <= |lowest_free;
         end
     end
 
@@ -354,6 +351,12 @@ module pcd_component_table #(
 
     assert property (@(posedge clk) disable iff (!rst_n) !alloc || free_valid)
         else $error("allocation with no free entry");
+
+    assert property (@(posedge clk) disable iff (!rst_n) !alloc || (first_onehot & free_entries) != '0)
+        else $error("allocation of entry %0d, which is not free", free_label);
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(alloc && update && update_new))
+        else $error("allocations in consecutive cycles");
 
     assert property (@(posedge clk) disable iff (!rst_n) !(update && close_step))
         else $error("update during closure");

@@ -32,8 +32,9 @@ module pcd_label_grower #(
     output logic [15:0] overflow_count1
 );
 
-    // the credit allows 16 bins issued and not decided, plus bin h-1 at the head
-    localparam int LOOKAHEAD      = 20;
+    // bin h is decided five cycles after bin h+3 is issued and a label arrives
+    // two cycles after its read, so at most prev(h-1) to prev(h+5) are held
+    localparam int LOOKAHEAD      = 7;
     localparam logic [5:0] OVERFLOW_LABEL = 6'd63;
 
     typedef enum logic [1:0] {
@@ -65,8 +66,8 @@ module pcd_label_grower #(
 
     logic [5:0]  prev_label [LOOKAHEAD];
     logic [5:0]  prev_label_next [LOOKAHEAD];
-    logic [4:0]  prev_count;
-    logic [4:0]  prev_tail;
+    logic [2:0]  prev_count;
+    logic [2:0]  prev_tail;
 
     logic [5:0]  cur_below;
     logic [5:0]  prev_below;
@@ -232,23 +233,27 @@ module pcd_label_grower #(
     end
 
     // look-ahead queue, prev(h-1) at the head
-    assign prev_tail = prev_count - {4'd0, gr_bin_valid};
+    assign prev_tail = prev_count - {2'd0, gr_bin_valid};
 
+    // a merge comes only with a bin, so the loser is renamed as the queue
+    // shifts, except in the new head, which is read only after a bin without
+    // a label, and in the last slot, which an arrival refills or the tail leaves
     always_comb begin
         for (int i = 0; i < LOOKAHEAD; i++) begin
             prev_label_next[i] = prev_label[i];
         end
         if (gr_bin_valid) begin
-            for (int i = 0; i < LOOKAHEAD - 1; i++) begin
-                prev_label_next[i] = prev_label[i + 1];
+            prev_label_next[0] = prev_label[1];
+            for (int i = 1; i < LOOKAHEAD - 1; i++) begin
+                if (merge && prev_label[i + 1] == prev_above) begin
+                    prev_label_next[i] = first_label;
+                end else begin
+                    prev_label_next[i] = prev_label[i + 1];
+                end
             end
-            prev_label_next[LOOKAHEAD - 1] = 6'd0;
         end
         for (int i = 0; i < LOOKAHEAD; i++) begin
-            if (merge && prev_label_next[i] == prev_above) begin
-                prev_label_next[i] = first_label;
-            end
-            if (arrival && prev_tail == 5'(i)) begin
+            if (arrival && prev_tail == 3'(i)) begin
                 prev_label_next[i] = arriving_label;
             end
         end
@@ -260,15 +265,15 @@ module pcd_label_grower #(
             for (int i = 0; i < LOOKAHEAD; i++) begin
                 prev_label[i] <= '0;
             end
-        end else if (gr_start) begin
-            prev_count <= 5'd1;
-            for (int i = 0; i < LOOKAHEAD; i++) begin
-                prev_label[i] <= '0;
-            end
         end else begin
-            prev_count <= prev_tail + {4'd0, arrival};
+            prev_count <= gr_start ? 3'd1 : prev_tail + {2'd0, arrival};
             for (int i = 0; i < LOOKAHEAD; i++) begin
                 prev_label[i] <= prev_label_next[i];
+            end
+
+            // only the head, prev(-1), is read before the sweep's first arrival
+            if (gr_start) begin
+                prev_label[0] <= '0;
             end
         end
     end
@@ -519,12 +524,15 @@ module pcd_label_grower #(
 
     assert property (@(posedge clk) disable iff (!rst_n)
         !gr_bin_valid || (close_state == CLOSE_IDLE
-            && prev_count >= ((gr_bin_height == 9'd511) ? 5'd2 : 5'd3)))
+            && prev_count >= ((gr_bin_height == 9'd511) ? 3'd2 : 3'd3)))
         else $error("bin %0d decided without its previous labels", gr_bin_height);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-        !arrival || (!gr_start && prev_tail < 5'(LOOKAHEAD)))
-        else $error("look-ahead queue overflow");
+        !arrival || (!gr_start && prev_tail < 3'(LOOKAHEAD)))
+        else $error("look-ahead queue over %0d labels", LOOKAHEAD);
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(alloc && update_new))
+        else $error("allocations in consecutive cycles at bin %0d", gr_bin_height);
 
     assert property (@(posedge clk) disable iff (!rst_n)
         !(gr_bins_end || gr_start) || (close_state == CLOSE_IDLE && !gr_bin_valid))

@@ -289,10 +289,20 @@ module pcd_label_grower_tb;
     int closure_waits = 0;
     int credit_stalls = 0;
     int overflow_bins = 0;
+    int queue_peak = 0;
+    int full_arrivals = 0;
+    int full_merges = 0;
+    int close_allocations = 0;
+    bit [1:0] alloc_history = 2'b00;
 
     always @(posedge clk) begin
         if (rst_n) begin
+            if (dut.alloc && alloc_history[1]) close_allocations++;
+            alloc_history = {alloc_history[0], dut.alloc};
             if (dut.merge) merges++;
+            if (int'(dut.prev_count) > queue_peak) queue_peak = int'(dut.prev_count);
+            if (dut.arrival && dut.prev_tail == 3'd6) full_arrivals++;
+            if (dut.merge && dut.prev_count == 3'd7 && dut.prev_label[6] == dut.prev_above) full_merges++;
             if (dut.merge && dut.arrival && dut.resolved_label == dut.prev_above) arrival_merges++;
             if (dut.emit && !dut.room) closure_waits++;
             if (dut.overflow) overflow_bins++;
@@ -334,7 +344,8 @@ module pcd_label_grower_tb;
     endtask
 
     // bins are issued against the stream's credit and delivered delay cycles
-    // after the third following issue, as the sweep's density window does
+    // after the third following issue, as the sweep's density window does,
+    // where the sweep's own delay of 5 is the longest and fills the look-ahead queue
     task automatic run_sweep(input int b, input int tag, input int delay, input int stall_percent);
         int k;
         int sent;
@@ -477,7 +488,7 @@ module pcd_label_grower_tb;
         measure_latency = 1;
         pattern_clear();
         pattern_run(40, 80);
-        run_sweep(0, 100, 4, 0);
+        run_sweep(0, 100, 5, 0);
         measure_latency = 0;
         drain();
         if (max_latency > 12) fail($sformatf("record latency %0d cycles", max_latency));
@@ -575,6 +586,11 @@ module pcd_label_grower_tb;
         run_sweep(0, 23, 3, 0);
         pattern_clear();
         run_sweep(0, 24, 3, 0);
+        pattern_clear();
+        for (int h = 0; h < 512; h += 2) pattern_run(h, h);
+        run_sweep(0, 19, 5, 0);
+        pattern_clear();
+        run_sweep(0, 24, 5, 0);
         drain();
         check_overflow_counters();
 
@@ -621,7 +637,7 @@ module pcd_label_grower_tb;
                 end
             join_none
             pattern_random(20 + $urandom_range(75));
-            run_sweep(b, 1000 + s, 1 + $urandom_range(5), (s % 3 == 0) ? 0 : $urandom_range(40));
+            run_sweep(b, 1000 + s, (s % 2 == 0) ? 5 : 1 + $urandom_range(4), (s % 3 == 0) ? 0 : $urandom_range(40));
         end
         ready_percent[0] = 100;
         ready_percent[1] = 100;
@@ -646,9 +662,12 @@ module pcd_label_grower_tb;
             closure_waits, credit_stalls, overflow_bins, max_latency);
         $display("depth %0d: %0d count saturations, %0d through a merge, %0d span saturations, %0d new components aged by a merge",
             COMPONENT_DEPTH, saturated_counts, saturated_merges, saturated_spans, aged_merges);
+        $display("depth %0d: look-ahead peak %0d, %0d arrivals into the last slot, %0d merges renaming it, %0d allocations two cycles apart",
+            COMPONENT_DEPTH, queue_peak, full_arrivals, full_merges, close_allocations);
         if (merges == 0 || redirects == 0 || retired_redirects == 0 || arrival_merges == 0 || closure_waits == 0
             || credit_stalls == 0 || overflow_bins == 0 || saturated_counts == 0 || saturated_merges == 0
-            || saturated_spans == 0 || aged_merges == 0) begin
+            || saturated_spans == 0 || aged_merges == 0 || queue_peak != 7 || full_arrivals == 0
+            || full_merges == 0 || close_allocations == 0) begin
             fail("coverage incomplete");
         end
         if (errors == 0) begin

@@ -84,8 +84,10 @@ the sign-off command, over its advice of 40 s, because the RTL's own
 assertions take most of the time. The sign-off command's `rtl` check rests
 13 of 27,591 compare points (`u_sweep.density`) on random simulation; the
 project's own proofs cover them (see the integration notes, section
-"Equivalence proofs"). Three surviving mutants (7, 14 and 93) change no
-output under any legal input and stay. The current density check takes the
+"Equivalence proofs"). One surviving mutant (93) changes no output under
+any legal input and stays. The logic that the other two such survivors of
+run FAULTS-1 changed, look-ahead slot 11 and the second free entry, was
+removed. The current density check takes the
 drop analysis' model, in which each SRAM's current enters at one point of
 its rings. The SRAM figures are estimates.
 
@@ -103,6 +105,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A kit in
 | `make place` | floorplan and placement of revision A into `build/layout-a/` (`REVISION=b` for revision B) |
 | `make gds` | clock tree, routing, fill and GDS of revision A (`REVISION=b` for revision B) |
 | `make check-floorplan check-placed check-chains scan-flush clock-check units xcheck latency` | the project's own checks |
+| `make lookahead` | proof by induction, on the sweep and the grower, that the look-ahead queue holds at most 7 labels and that a decided bin always has its previous labels (SymbiYosys with Z3) |
 | `make xcheck-bad` | the four-state reset check on a copy of the RTL with a planted fault, which must fail |
 | `make equivalence-route equivalence-route-bad` | revision A's routed netlist proved equal to its placed netlist, and a copy with one gate changed, which must fail |
 | `make signoff` | both revisions to GDS, the sign-off command on both with their figures recorded in `runs/signoff.csv` (`SIGNOFF_FLAGS=--release` for the release bars instead), every project check on both layouts, the views, the model check and the trial tops |
