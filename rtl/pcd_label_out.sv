@@ -1,6 +1,7 @@
 module pcd_label_out (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        push,
     input  logic [31:0] push_data,
     output logic [4:0]  free,
@@ -24,6 +25,7 @@ module pcd_label_out (
     logic        store_read;
     logic [3:0]  read_pointer_next;
     logic [3:0]  write_pointer_next;
+    logic        store_clk;
 
     assign pop = label_valid && label_ready;
     assign output_load = !label_valid || label_ready;
@@ -51,7 +53,14 @@ module pcd_label_out (
     end
 
     // storage behind the output register
-    always_ff @(posedge clk) begin
+    pcd_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (store_write),
+        .test_enable (test_enable),
+        .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
         if (store_write) begin
             store[write_pointer] <= push_data;
         end

@@ -418,6 +418,7 @@ module santee_pcd #(
     pcd_label_out u_label_out0 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .test_enable (scan_en),
         .push        (push0),
         .push_data   (push0_data),
         .free        (fifo_free0),
@@ -429,6 +430,7 @@ module santee_pcd #(
     pcd_label_out u_label_out1 (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .test_enable (scan_en),
         .push        (push1),
         .push_data   (push1_data),
         .free        (fifo_free1),

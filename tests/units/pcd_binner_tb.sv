@@ -116,6 +116,30 @@ module pcd_binner_tb;
         errors++;
     endfunction
 
+    // Announcements for the SRAM clock gates: each read announced for the
+    // next cycle is issued there or forwarded, and each write is issued, so
+    // a port's clock never runs in a cycle that the plane leaves unused.
+    logic       read_announced = 1'b0;
+    logic [1:0] read_bank_announced;
+    logic       write_announced = 1'b0;
+    logic [1:0] write_bank_announced;
+    logic       forwarded;
+
+    assign forwarded = dut.s1_count && (dut.s1_match_s2 || dut.s1_match_s3);
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (read_announced != (bin_rd_en || forwarded)) fail("binner read announcement differs from the read");
+            if (read_announced && read_bank_announced != bin_rd_bank) fail("binner read announced for another bank");
+            if (write_announced != bin_wr_en) fail("binner write announcement differs from the write");
+            if (write_announced && write_bank_announced != bin_wr_bank) fail("binner write announced for another bank");
+        end
+        read_announced       <= rst_n && bin_rd_next;
+        read_bank_announced  <= bin_rd_next_bank;
+        write_announced      <= rst_n && bin_wr_next;
+        write_bank_announced <= bin_wr_next_bank;
+    end
+
     // driver
     logic [31:0] stimulus [$];
     int          valid_percent = 100;

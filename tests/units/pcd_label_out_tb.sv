@@ -15,6 +15,7 @@ module pcd_label_out_tb;
     pcd_label_out dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (1'b0),
         .push        (push),
         .push_data   (push_data),
         .free        (free),

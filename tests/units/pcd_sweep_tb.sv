@@ -196,6 +196,15 @@ module pcd_sweep_tb;
                 if (cp_ret_column[b] != ret_announced[b]) fail($sformatf("plane %0d retiring column differs from its announcement", b));
             end
             if (gr_issue_next != (cp_rd_next[0] || cp_rd_next[1])) fail("label plane and count plane announcements differ");
+
+            // an announced read is issued unless the credit holds it, and an
+            // announced clear is made, so no port's clock runs unused
+            if (issue_announced && !gr_issue && dut.credit) fail("read announced and not issued with credit");
+            for (int b = 0; b < 2; b++) begin
+                if (clear_announced[b] && !cp_clr_en[b]) fail($sformatf("plane %0d clear announced and not made", b));
+            end
+            if (dut.u_sums.rd_clock_en != issue_announced) fail("running sum read clock differs from the announcement");
+            if (dut.u_sums.wr_clock_en != dut.u_sums.wr_en) fail("running sum write clock differs from the write");
         end
         issue_announced <= gr_issue_next;
         read_announced  <= cp_rd_next;
