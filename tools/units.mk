@@ -12,7 +12,8 @@ UNIT_SWEEP_FILES := $(UNIT_MODELS) rtl/pcd_clock_gate.sv rtl/pcd_sram_512x32.sv 
   tests/units/pcd_label_grower_stub.sv tests/units/pcd_sweep_tb.sv
 UNIT_BACKGROUND_FILES := tb/models/sky130_fd_sc_hd__sdlclkp_4.v rtl/pcd_clock_gate.sv \
   rtl/pcd_sqrt_table.sv rtl/pcd_background.sv tests/units/pcd_background_tb.sv
-UNIT_LABEL_OUT_FILES := rtl/pcd_label_out.sv tests/units/pcd_label_out_tb.sv
+UNIT_LABEL_OUT_FILES := tb/models/sky130_fd_sc_hd__sdlclkp_4.v rtl/pcd_clock_gate.sv rtl/pcd_label_out.sv \
+  tests/units/pcd_label_out_tb.sv
 UNIT_BINNER_FILES := $(UNIT_MODELS) rtl/pcd_clock_gate.sv rtl/pcd_sram_512x32.sv rtl/pcd_binner.sv \
   rtl/pcd_count_plane.sv tests/units/pcd_sweep_stub.sv tests/units/pcd_binner_tb.sv
 UNIT_RING_FILES := rtl/pcd_sync.sv rtl/pcd_reset_sync.sv rtl/pcd_register_ring.sv \
