@@ -113,6 +113,33 @@ supply-sources-bad: scripts/supply_sources.py
 	done
 	@echo "supply-sources-bad: PASS (the generator refused both bad copies)"
 
+# windowed density by the kit's own magic script: 700 um windows stepped by
+# 70 um, 35% to 60% on li1 and met1 to met4. Sign-off does not run it, so the
+# target reports the windows and fails only when the check cannot run. The
+# kit's script polls magic in a busy loop, so one run holds two cores for
+# about an hour, most of it in the tiles over the SRAMs.
+PYTHON_EXE ?= python3
+DENSITY_GDS ?= build/layout-$(REVISION)/santee_pcd.gds
+DENSITY_DIR ?= build/density-$(REVISION)
+DENSITY_KIT = $(PDK_ROOT)/sky130A/libs.tech/magic/check_density.py
+DENSITY_CHECK = $(PYTHON_EXE) scripts/density_windows.py --kit $(DENSITY_KIT)
+
+.PHONY: density-windows density-windows-bad
+density-windows: scripts/density_windows.py
+	$(DENSITY_CHECK) --gds $(DENSITY_GDS) --output $(DENSITY_DIR)
+
+# a missing GDS and a GDS without the top cell: the check must fail on both
+density-windows-bad: scripts/density_windows.py
+	mkdir -p build/density-bad/empty
+	printf 'not a layout\n' > build/density-bad/empty.gds
+	! $(DENSITY_CHECK) --gds build/density-bad/missing.gds --output build/density-bad/missing \
+	  > build/density-bad/missing.log 2>&1
+	grep -x 'density_windows: FAIL (no GDS at build/density-bad/missing.gds)' build/density-bad/missing.log
+	! $(DENSITY_CHECK) --gds build/density-bad/empty.gds --output build/density-bad/empty \
+	  > build/density-bad/empty.log 2>&1
+	grep '^density_windows: FAIL' build/density-bad/empty.log
+	@echo "density-windows-bad: PASS (the check refused both inputs)"
+
 # current density of the supply grid from the sign-off run's static drop
 # analysis, held to the technology LEF's DCCURRENTDENSITY carried to 100 C.
 # CURRENT_SCALE carries the tt currents to the fast corner: the logic's current

@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work, and each
 finding below was shown by a failing case. Findings 13 to 16 come from a
 second review of the revised plan, 17 and 18 from the reference model
 written for the bench, 19 to 23 from a review of the first full pass,
-24 to 30 from a review of release 1.0, and 31 to 37 from a review of
-release 1.0.1. Bench runs are named by their ``+test``
-argument.
+24 to 30 from a review of release 1.0, 31 to 37 from a review of
+release 1.0.1, 38 to 44 from a review of release 1.0.2, and 45 to 47 from a
+review of the memory clock gating of release 1.1, which worked cases of read
+capture, forwarding, the sweep, reset, scan and the insertion cap through the
+plan and the RTL. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +356,100 @@ argument.
      - Every power figure in the documents names the run that made it (run
        F3 for this release).
      - reading of the README, the integration notes and the records
+   * - 38
+     - The README had no table of releases with their commits, dates,
+       verdicts and the limits each was judged under.
+     - minor
+     - The README lists every release. Releases 1.0 to 1.0.2 were judged
+       without the power goal, so ``signoff lock`` fails at their commits
+       against the current lock, while ``make`` there still rebuilds their
+       layouts and figures.
+     - reading of the README
+   * - 39
+     - Both revisions drew over 100 mW under the workload (104.8 and 102.2
+       mW in run F3) against the 88 mW that one slice of three may take. The
+       SRAM view charged 36.5 mW on the macros' clock pins, which toggled
+       every cycle whether or not the port was selected.
+     - serious
+     - Each memory port has its own clock gate, enabled from a register
+       loaded with the port's select for the next cycle (specification,
+       section "Memory clocks"). The read capture stays on the free clock.
+     - sign-off ``power`` of both revisions; wrapper assertions that every
+       access finds its enable set; the sweep's unit bench checks each
+       announcement
+   * - 40
+     - The tree builder's cell count under the tap nets moved by several
+       hundred cells between builds of one netlist (A 620 to 784, B 672 to
+       916, with 245 to 454 ``clkbuf_16``), and the clock power with it
+       (14.4 to 19.0 mW). Gate copies that repair sized down to
+       ``sdlclkp_1`` were not budgeted.
+     - moderate
+     - See the specification, section "Clock tree", for the builder's
+       settings derived from the load and the slew limit, and the runs of
+       release 1.1 for the counts.
+     - clock script and sign-off ``clocks`` and ``power`` on both revisions
+   * - 41
+     - The share of flops behind a clock gate and the enable duty of the
+       large groups on the free clock were not known. Each output buffer's
+       480 storage flops loaded in no cycle of the workload.
+     - moderate
+     - The groups' duties were measured in the workload (record of release
+       1.1). The output buffers' storage is gated by its write. Smaller
+       groups with low duty stay on the free clock and are listed with their
+       estimated saving.
+     - ``+test=workload``, ``+test=backpressure``, unit bench of the output
+       buffer
+   * - 42
+     - The grower's look-ahead queue held 20 labels where no input sequence
+       needs more than 7, so a mutant on slot 11 survived.
+     - minor
+     - The queue holds 7 labels, the bound that the sweep's fixed pipeline
+       gives (specification, section "Label grower and component table").
+       An assertion and an induction proof hold it.
+     - ``make lookahead``, ``make lookahead-bad`` with a bound of 6, grower
+       unit bench at a queue peak of 7
+   * - 43
+     - The component table searched for a second free entry for an
+       allocation in the next cycle, which never comes (mutant 14 survived).
+     - minor
+     - The table offers its registered lowest free entry. Assertions check
+       that two allocations are never one cycle apart and that every
+       allocation takes a free entry.
+     - grower unit bench with allocations two cycles apart, top-level bench
+   * - 44
+     - The kit's windowed density script (700 um windows, 35% to 60% on li1
+       and met1 to met4) had not been run on the block.
+     - minor
+     - It is run on both revisions' final GDS by ``make density-windows``,
+       and the integration notes give each layer's lowest and highest window
+       and what a top's fill must add.
+     - ``make density-windows`` on both revisions, with a missing GDS as
+       the bad input
+   * - 45
+     - Nothing checked that an announcement was no wider than the port's
+       use: a read announcement stuck at 1 in the binner or the sweep, or a
+       wrapper enable stuck at 1, passed every bench and only cost power.
+     - minor
+     - The binner's unit bench checks that each announced read is issued or
+       forwarded and each announced write is made, and the sweep's that each
+       announced read is issued unless credit holds it and that the running
+       sums' port clocks follow their announcements.
+     - ``make units``; the three stuck-at-1 copies fail it
+   * - 46
+     - The saving was sized from the chip selects, but forwarded voxels open
+       a count bank's read clock without a read (about 25% more read edges
+       than selects in the workload), and credit stalls keep four read
+       clocks open.
+     - minor
+     - Both widenings are stated in the specification. The saving is taken
+       from the sign-off power run, not from the selects.
+     - sign-off ``power`` of both revisions
+   * - 47
+     - Each SRAM clock pin now sits behind a gate, about 0.36 to 0.41 ns at
+       ss with OCV, on top of the 2.9 ns that the pins had in release 1.0.2,
+       and the flow does not bound the wire from a port's gate to its pin.
+     - moderate
+     - The cap of 3.5 ns holds while a port gate's load stays under about
+       60 fF. The clock script measures every SRAM clock pin on the final
+       layouts at each corner.
+     - ``make clock-check`` at every corner on both revisions

@@ -187,6 +187,41 @@ metal of the block lies under that minimum over the whole die, so a top that
 runs it will flag windows over the block, where its own fill cannot reach
 because the abstract obstructs met1 to met4.
 
+Windowed density
+^^^^^^^^^^^^^^^^
+
+The kit's windowed density script (``check_density.py`` of its magic setup)
+measures each layer in 700 um windows stepped by 70 um and asks for 35% to
+60% on li1 and met1 to met4. Sign-off does not run it. ``make
+density-windows`` runs it on the final GDS with the SRAMs merged in. Run F3 (the
+layouts of release 1.0.2)
+gave the figures below over the 798 windows of revision A and the 684 of
+revision B. No window is over 60%.
+
+=====  ========  =========  ===========  ========  =========  ===========
+layer  A lowest  A highest  A under 35%  B lowest  B highest  B under 35%
+=====  ========  =========  ===========  ========  =========  ===========
+li1    7.3%      30.2%      798          7.5%      31.3%      684
+met1   17.4%     31.4%      798          17.3%     30.9%      684
+met2   12.8%     32.9%      798          11.5%     31.7%      684
+met3   9.8%      27.8%      798          10.6%     23.4%      684
+met4   13.6%     42.0%      743          12.5%     37.7%      670
+=====  ========  =========  ===========  ========  =========  ===========
+
+The block's fill already takes every gap that lies at least 3 um from a
+wire. The room left at that spacing, 2% to 4% of the area outside the SRAMs
+and much of it at the die edge, would raise the lowest window by at most 0.6
+points. Inside the SRAMs met3 and met4 cover 3.3% and 1.0%, and the block
+draws nothing over them, so a window over an SRAM would need up to 87% of
+met4 outside the macro. No fill outside the SRAMs reaches 35% there. Fill
+at 1 um from the wires would bring met2 to 35% in 40% (B) to 55% (A) of the
+windows but leaves li1 and met1 under it everywhere, and it adds coupling to the
+signal wires that the sign-off extraction would have to include. A top
+cannot fill over the block because the abstract obstructs met1 to met4, so
+the windows over the block must be waived at the top, which fills its own
+area. Note that the script prorates the last row and column of windows with
+the wrong fraction and reads them up to 5 points high.
+
 Clock
 -----
 

@@ -114,6 +114,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A kit in
 | `make model-check-all` | the timing models of both revisions against the netlist and extraction at every corner, and the check's bad inputs |
 | `make top-trials` | each revision's abstract placed and routed in a trial top, with the bad copies |
 | `make current-density-all power-groups supply-sources-check` | current density of the supply grid, power by group, and the feed files against the final layouts |
+| `make density-windows REVISION=a` | the kit's windowed metal density script on the final GDS, lowest and highest window and the windows outside 35% to 60% per layer in `build/density-a/` (not part of sign-off), and `make density-windows-bad`, which must fail |
 | `make pin-table` | the committed pin tables `doc/pins-a.csv` and `doc/pins-b.csv` |
 
 `build/` is a link to a folder outside the checkout on the team's machines,
