@@ -577,9 +577,9 @@ stitching.
 
 Clocks are gated by ``pcd_clock_gate`` with its test enable from ``scan_en``.
 There is one gate per component-table entry of each beam, one each for the
-sweep, each tracker, each binner's pipeline and each output buffer's
-storage, and one for each of the 16 memory ports, which is 2 x
-``COMPONENT_DEPTH`` + 23 gates (119 at depth 48).
+sweep, each tracker and each binner's pipeline, one per entry of each output
+buffer's storage (15 a stream), and one for each of the 16 memory ports,
+which is 2 x ``COMPONENT_DEPTH`` + 51 gates (147 at depth 48).
 The enable is latched while the clock is low, so it must come from logic of
 the same clock. A memory port's gate drives one macro clock pin and is never
 copied, and its enable comes straight from a register (see "Memory clocks").

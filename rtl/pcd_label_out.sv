@@ -25,7 +25,6 @@ module pcd_label_out (
     logic        store_read;
     logic [3:0]  read_pointer_next;
     logic [3:0]  write_pointer_next;
-    logic        store_clk;
 
     assign pop = label_valid && label_ready;
     assign output_load = !label_valid || label_ready;
@@ -53,16 +52,20 @@ module pcd_label_out (
     end
 
     // storage behind the output register
-    pcd_clock_gate u_store_gate (
-        .clk         (clk),
-        .enable      (store_write),
-        .test_enable (test_enable),
-        .gated_clk   (store_clk)
-    );
+    // Each entry has its own gate, opened only by a write to it, so an entry
+    // loads the pushed record without an enable of its own.
+    for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
+        logic entry_clk;
 
-    always_ff @(posedge store_clk) begin
-        if (store_write) begin
-            store[write_pointer] <= push_data;
+        pcd_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (store_write && write_pointer == 4'(entry)),
+            .test_enable (test_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            store[entry] <= push_data;
         end
     end
 
