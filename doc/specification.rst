@@ -558,6 +558,22 @@ leaf                      0.50
 total                     3.30
 ========================  ===========================
 
+Under each tap the tree builder uses ``clkbuf_4`` and ``clkbuf_8`` only and
+aims its leaves at a transition of 190 ps at ss. The limit at the clock pins
+is 150 ps at tt. Taking a fifth off for routing gives 120 ps at tt, and the
+ss tables give about 1.58 times the tt transition at the same load, so 190
+ps at ss. At that transition ``clkbuf_8`` drives 62.6 fF and ``clkbuf_4`` 36
+fF. A register clock pin is 1.8 to 2.4 fF, a gate copy 3.6 to 4.3 fF, and the
+sinks at tap level lie about 31 um apart, about 5 fF of routed wire each, so a
+``clkbuf_8`` leaf takes 7 to 9 sinks. Without a transition of its own the
+builder aimed at 163 ps and grew each cluster to what ``clkbuf_16`` drives
+(87 fF). Clusters then fell on either side of ``clkbuf_8``'s reach by small
+moves of the sinks, and the count of ``clkbuf_16`` moved by hundreds between
+builds. The taps themselves are the trunk's ``clkbuf_16``, so the tree has no
+use for a larger leaf. Gate copies keep the ``sdlclkp_4`` for which their load
+was budgeted, because the smaller gates are barred from repair after the
+copies are made.
+
 Insertion delay is at most 3.5 ns from the ``clk`` pin, driving cell
 included, to every register and SRAM clock pin, which leaves 0.2 ns over the
 planned segments. The top balances the three slices and the time-tagger on one

@@ -174,6 +174,13 @@ foreach gate $gates {
   incr cloned
 }
 
+# gates keep their budgeted cell
+# The repair after the tree sized copies down to sdlclkp_1, past their
+# budget. The trunk and the tree builder rewire the gates, so the smaller
+# cells are barred rather than the gates held. A list set here replaces the
+# router's own, so the platform's list goes with it.
+set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2]
+
 # The copies share the enable nets and scan_en, whose loads grow by the
 # same count: scan_en reached a slew of 11 ns at ss without this repair.
 estimate_parasitics -placement

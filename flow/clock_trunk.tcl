@@ -206,5 +206,10 @@ set tree_nets [lmap net $tap_nets { $net getName }]
 set ring_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks ring_clk] sources] 0]]]
 lappend tree_nets [[$ring_port getNet] getName]
 
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}]
+# leaf slew of the tree, at ss
+# The builder times at ss, where 190 ps is 120 ps at tt, a fifth under the
+# 150 ps limit. There clkbuf_8 drives 63 fF. With clkbuf_16 in the list the
+# builder grew leaves to its reach and took it for every leaf past clkbuf_8's.
+set leaf_slew 0.19
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $leaf_slew \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}]
