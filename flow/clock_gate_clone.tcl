@@ -117,6 +117,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# memory port gates
+# A gate that clocks a macro pin drives that pin alone, so it is moved next to
+# the pin, just outside the macro's halo on the pin's edge. Left where the
+# placer put it, one such gate sat 1,000 um from its pin and gave the pin a
+# transition of 1.5 ns at ss.
+set macro_gates 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  foreach iterm [$gated getITerms] {
+    set macro [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![[$macro getMaster] isBlock] } {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set box [$macro getBBox]
+    set clearance [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
+    set master [$gate getMaster]
+    set edges [list \
+      [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance - [$master getWidth]}] $y \
+      [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y \
+      [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance - [$master getHeight]}] \
+      [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]]
+    set best {}
+    foreach {distance gate_x gate_y} $edges {
+      if { $best eq {} || $distance < [lindex $best 0] } {
+        set best [list $distance $gate_x $gate_y]
+      }
+    }
+    $gate setLocation [lindex $best 1] [lindex $best 2]
+    $gate setPlacementStatus PLACED
+    incr macro_gates
+    break
+  }
+}
+puts "Clock gate clones: $macro_gates memory port gates moved to their pins"
+
 set copies 0
 set cloned 0
 foreach gate $gates {
