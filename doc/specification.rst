@@ -599,6 +599,9 @@ which is 2 x ``COMPONENT_DEPTH`` + 51 gates (147 at depth 48).
 The enable is latched while the clock is low, so it must come from logic of
 the same clock. A memory port's gate drives one macro clock pin and is never
 copied, and its enable comes straight from a register (see "Memory clocks").
+Before the tree is built each such gate is moved just outside the macro's
+halo on the edge that holds its pin, so that its output wire stays a few um
+long.
 While ``scan_en`` is high every gate passes the clock, so the memories are
 clocked during shift as before.
 
@@ -666,3 +669,12 @@ area outside the macros. Revision B keeps the width, and solving
 5.970 mm2, a height of about 1,829.6 um, a strip of about 210 um and an
 aspect of 1.78:1. Revision B has not been placed yet, so these figures wait
 for its own tap count.
+
+For release 1.1 the RTL was changed for power, each change with its reason
+from run F3's power report or a surviving mutant: the memory port clock
+gates, the output buffers' gated storage, the look-ahead queue of 7 labels
+and the component table's registered free entry. It was frozen again at
+commit ``fb8dbb8``. The outlines were kept. Synthesis gives 28,082 cells,
+and the routed layouts of run G4 come to 43.24% (A) and 48.16% (B) by the
+floorplan check, within the targets' bounds, so the outline derivation
+above still holds.
