@@ -12,7 +12,7 @@ module pcd_label_out (
 
     localparam int STORE_DEPTH = 15;
 
-    logic [31:0] store [STORE_DEPTH];
+    logic [31:0] store_word [STORE_DEPTH];
     logic [3:0]  read_pointer;
     logic [3:0]  write_pointer;
     logic [3:0]  stored;
@@ -44,7 +44,7 @@ module pcd_label_out (
         end else if (output_load) begin
             label_valid <= load_from_store || push;
             if (load_from_store) begin
-                label_data <= store[read_pointer];
+                label_data <= store_word[read_pointer];
             end else if (push) begin
                 label_data <= push_data;
             end
@@ -55,7 +55,8 @@ module pcd_label_out (
     // Each entry has its own gate, opened only by a write to it, so an entry
     // loads the pushed record without an enable of its own.
     for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
-        logic entry_clk;
+        logic        entry_clk;
+        logic [31:0] word;
 
         pcd_clock_gate u_gate (
             .clk         (clk),
@@ -65,8 +66,10 @@ module pcd_label_out (
         );
 
         always_ff @(posedge entry_clk) begin
-            store[entry] <= push_data;
+            word <= push_data;
         end
+
+        assign store_word[entry] = word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

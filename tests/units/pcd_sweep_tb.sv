@@ -158,6 +158,7 @@ module pcd_sweep_tb;
         pcd_label_out u_out (
             .clk         (clk),
             .rst_n       (rst_n),
+            .test_enable (1'b0),
             .push        (push[b]),
             .push_data   (push_data[b]),
             .free        (fifo_free[b]),
