@@ -247,6 +247,13 @@ The worst clock-pin slew at tt, against the specification's 150 ps, is
 a clock gate copy (226 ps and 200 ps at ss). Each copy drives at most 40 fF
 (*Santee-PCD specification*, section "Scan and clock gating").
 
+Each SRAM clock pin is driven by its own clock gate, placed next to the
+macro, which passes the clock only in cycles that use the port (*Santee-PCD
+specification*, section "Memory clocks"). While ``scan_en`` is high every
+gate passes the clock. A top that estimates the SRAMs' power from a vector-free
+activity must give their clock pins the gated activity, about 40% to 70% of the
+cycles under the bench's workload, and not the clock's.
+
 The block's timing assumes a ``sky130_fd_sc_hd__clkbuf_8`` driving each
 clock pin and a ``sky130_fd_sc_hd__buf_2`` on every other input, with 20 fF
 on every output.
