@@ -6,8 +6,8 @@ places three of them beside the time-tagger. It is delivered in two outlines
 from one netlist: revision A keeps the full outline, and revision B gives up a
 strip along the north edge. Both have the same pins, views and targets, and
 the chip can take either. Ports, records, registers and resets are defined in
-*Santee-PCD interface*. Figures below come from run F3 of release 1.0.2, a
-whole ``make signoff`` at commit ``35ceb06``, unless another run is named.
+*Santee-PCD interface*. Figures below come from run F4 of release 1.1, a
+whole ``make signoff`` at commit ``1e12719``, unless another run is named.
 
 Outline and pins
 ----------------
@@ -69,15 +69,15 @@ final DEF gives.
 
 The drop below is the sign-off command's, at tt with the workload's power and
 the specification's 4 mW added to each SRAM, from its ir check with these
-feeds. It is an estimate, because
-the SRAM power rests on the typical-only view.
+feeds in run F4. It is an estimate, because the SRAM power rests on the
+typical-only view.
 
 =================  ==================  ==================
                    revision A          revision B
 =================  ==================  ==================
-VDD drop           0.73% (13.1 mV)     0.70% (12.7 mV)
-VSS drop           0.63% (11.4 mV)     0.70% (12.5 mV)
-share of the 3%    24%                 23%
+VDD drop           0.54% (9.7 mV)      0.54% (9.6 mV)
+VSS drop           0.48% (8.6 mV)      0.53% (9.5 mV)
+share of the 3%    18%                 18%
 =================  ==================  ==================
 
 The top's own drop up to the strap ends adds to these, so the top must hold
@@ -119,18 +119,18 @@ met5 crossing nearest that point takes almost all of it. On the layouts of
 release 1.0, whose crossings held two via4 cuts, those arrays reached 134.7%
 of the limit on revision A and 111.4% on revision B. The crossings are now
 widened on met4 (*Santee-PCD specification*, section "Power grid"), and every
-wire and via is within its limit:
+wire and via is within its limit in run F4:
 
 =====  ===============  ==================  ==================
 layer  limit at 100 C   worst, revision A   worst, revision B
 =====  ===============  ==================  ==================
-met1   2.075 mA/um      8.4%                7.5%
-via    0.215 mA/cut     7.7%                6.5%
-via2   0.356 mA/cut     5.8%                4.9%
-via3   0.356 mA/cut     5.8%                4.9%
-met4   5.039 mA/um      75.3%               55.4%
-via4   1.845 mA/cut     51.0%               57.9%
-met5   7.536 mA/um      25.3%               20.8%
+met1   2.075 mA/um      6.5%                6.3%
+via    0.215 mA/cut     6.0%                5.1%
+via2   0.356 mA/cut     4.5%                3.8%
+via3   0.356 mA/cut     4.5%                3.8%
+met4   5.039 mA/um      58.7%               44.4%
+via4   1.845 mA/cut     39.7%               46.4%
+met5   7.536 mA/um      19.7%               16.6%
 =====  ===============  ==================  ==================
 
 The worst items are the SRAMs' own ring segments and ring arrays next to the
@@ -140,24 +140,25 @@ the check on the VDD currents ten times over, and it fails.
 
 Power under the bench's workload run, from the sign-off command at tt, is
 given by group below (``make power-groups``, from the command's power of
-each instance). The SRAM view puts all of its power on its two clock pins,
-13.8 pJ an edge whether the port is selected or not. The specification's
-allowance of 4 mW per SRAM is added by the command on top of the view's own
-figure. It is meant for the static drop and overlaps the view's power, so the
-chip's power budget should take the total without the allowance. All figures
-are estimates, because the SRAM view is typical only.
+each instance, run F4). The SRAM view puts all of its power on its two clock
+pins, 13.8 pJ an edge whether the port is selected or not, and each port's
+clock is gated so that it toggles only in cycles that use the port. The
+specification's allowance of 4 mW per SRAM is added by the command on top of
+the view's own figure. It is meant for the static drop and overlaps the
+view's power, so the chip's power budget should take the total without the
+allowance. All figures are estimates, because the SRAM view is typical only.
 
 =====================================  ============  ============
 group (mW)                             revision A    revision B
 =====================================  ============  ============
-SRAMs, their Liberty view              36.5          36.5
+SRAMs, their Liberty view              19.7          19.7
 SRAM allowance of the specification    32.0          32.0
-clkbuf and clkinv cells                17.4          14.4
-clock gates                            4.9           5.0
-flip-flops and latches                 10.6          10.6
-other logic, taps, fill and decap      3.5           3.7
-total, as the sign-off command gives   104.8         102.2
-total without the allowance            72.8          70.2
+clkbuf and clkinv cells                11.6          10.8
+clock gates                            6.0           6.1
+flip-flops and latches                 7.3           7.3
+other logic, taps, fill and decap      3.5           3.8
+total, as the sign-off command gives   80.1          79.7
+total without the allowance            48.1          47.7
 =====================================  ============  ============
 
 Metal density
@@ -166,18 +167,18 @@ Metal density
 The block is filled on met1 to met4 after routing. Met5 is left unfilled for
 the top's straps and wires, and li1 carries no fill. The table gives the
 density of each layer over the whole die, fill included, as the kit's
-density deck measured it in the sign-off DRC of run F3 (the deck reports the
+density deck measured it in the sign-off DRC of run F4 (the deck reports the
 clear area, and the table gives its complement):
 
 =====  ==========  ==========  ==============
 layer  revision A  revision B  deck's maximum
 =====  ==========  ==========  ==============
-li1    15.8%       16.8%       60%
+li1    15.7%       16.8%       60%
 met1   21.5%       22.0%       60%
-met2   23.4%       22.7%       60%
-met3   17.7%       16.9%       60%
-met4   24.3%       22.3%       60%
-met5   4.2%        4.2%        76%
+met2   23.5%       22.7%       60%
+met3   17.8%       16.5%       60%
+met4   24.3%       22.4%       60%
+met5   4.2%        4.2%       76%
 =====  ==========  ==========  ==============
 
 The deck bounds each layer from above over the whole die only, with no
@@ -193,23 +194,25 @@ Windowed density
 The kit's windowed density script (``check_density.py`` of its magic setup)
 measures each layer in 700 um windows stepped by 70 um and asks for 35% to
 60% on li1 and met1 to met4. Sign-off does not run it. ``make
-density-windows`` runs it on the final GDS with the SRAMs merged in. Run F3 (the
-layouts of release 1.0.2)
+density-windows`` runs it on the final GDS with the SRAMs merged in. Run F4
 gave the figures below over the 798 windows of revision A and the 684 of
-revision B. No window is over 60%.
+revision B (run D-F4). No window is over 60%.
 
 =====  ========  =========  ===========  ========  =========  ===========
 layer  A lowest  A highest  A under 35%  B lowest  B highest  B under 35%
 =====  ========  =========  ===========  ========  =========  ===========
-li1    7.3%      30.2%      798          7.5%      31.3%      684
-met1   17.4%     31.4%      798          17.3%     30.9%      684
-met2   12.8%     32.9%      798          11.5%     31.7%      684
-met3   9.8%      27.8%      798          10.6%     23.4%      684
-met4   13.6%     42.0%      743          12.5%     37.7%      670
+li1    7.3%      38.1%      783          10.5%     31.4%      684
+met1   17.5%     33.1%      798          17.3%     31.4%      684
+met2   13.6%     32.7%      798          12.2%     31.6%      684
+met3   10.2%     27.2%      798          9.8%      21.8%      684
+met4   13.0%     42.1%      733          12.1%     37.3%      666
 =====  ========  =========  ===========  ========  =========  ===========
 
-The block's fill already takes every gap that lies at least 3 um from a
-wire. The room left at that spacing, 2% to 4% of the area outside the SRAMs
+Every window lies under 35% on at least one layer, on both revisions.
+
+An area study of F3's layouts in KLayout gives the reasons. The block's fill
+already takes every gap that lies at least 3 um from a wire. The room left at
+that spacing, 2% to 4% of the area outside the SRAMs
 and much of it at the die edge, would raise the lowest window by at most 0.6
 points. Inside the SRAMs met3 and met4 cover 3.3% and 1.0%, and the block
 draws nothing over them, so a window over an SRAM would need up to 87% of
@@ -236,16 +239,18 @@ arrivals over the sinks. The specification caps the slow-corner figure at
 =============  ========  ==================  ==================  ==================
 revision       clock     ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =============  ========  ==================  ==================  ==================
-A              clk       2.296 to 2.867      1.292 to 1.610      0.869 to 1.075
-A              ring_clk  1.496 to 1.517      0.849 to 0.863      0.569 to 0.579
-B              clk       2.369 to 2.924      1.324 to 1.687      0.888 to 1.135
-B              ring_clk  1.649 to 1.677      0.926 to 0.943      0.614 to 0.626
+A              clk       2.739 to 3.174      1.504 to 1.800      1.004 to 1.203
+A              ring_clk  1.501 to 1.564      0.836 to 0.870      0.555 to 0.573
+B              clk       2.204 to 2.757      1.218 to 1.545      0.816 to 1.022
+B              ring_clk  2.010 to 2.098      1.112 to 1.167      0.738 to 0.767
 =============  ========  ==================  ==================  ==================
 
-The worst clock-pin slew at tt, against the specification's 150 ps, is
-129.9 ps on revision A and 117.4 ps on revision B, both at registers behind
-a clock gate copy (226 ps and 200 ps at ss). Each copy drives at most 40 fF
-(*Santee-PCD specification*, section "Scan and clock gating").
+The latest sink on revision A at ss is an SRAM clock pin,
+``u_count_plane0.u_bank2.u_macro/clk0``, behind its memory port gate. The
+worst clock-pin slew at tt, against the specification's 150 ps, is 122.0 ps
+on revision A and 120.3 ps on revision B (205.1 ps at ss on both), at
+registers. Each gate copy drives at most 40 fF (*Santee-PCD specification*,
+section "Scan and clock gating").
 
 Each SRAM clock pin is driven by its own clock gate, placed next to the
 macro, which passes the clock only in cycles that use the port (*Santee-PCD
@@ -398,8 +403,8 @@ B logic and pin order          sign-off command's ``frozen`` against   not appli
 =============================  ======================================  ==================================
 
 The sign-off command's ``rtl`` check compares each final netlist with the RTL
-as well. It proves all but 13 of 27,591 compare points (``u_sweep.density``),
-which it covers by random simulation. Those 13 are proved by the first row,
+as well. It proves all but 13 of 27,415 compare points (``u_sweep.density``,
+run F4), which it covers by random simulation. Those 13 are proved by the first row,
 together with the two steps from A placed onwards. ``make
 equivalence-route-bad`` changes one ``and2`` into an ``or2`` in a copy of
 revision A's routed netlist, and the checker must find it.
@@ -591,22 +596,24 @@ leaves a factor of almost three for slews and loads other than the
 wrapper's. The smallest error of a stale or wrongly written model is a derate
 that is missing or counted twice, 5% of the insertion that every arc
 carries. The shortest insertion is that of ``ring_clk`` at ff in revision A
-(0.435 ns), so such an error is at least 21.7 ps. A model of the wrong
+(0.555 ns in run F4, 0.435 ns in release 1.0), so such an error is at least
+21.7 ps. A model of the wrong
 corner or of the other revision is off by far more (below).
 
 =========  ============  ===========  ====================================
 revision   corner        worst (ps)   figure
 =========  ============  ===========  ====================================
-A          ss_100C_1v60  -5.1         ``event0_ready`` hold slack
-A          tt_025C_1v80  -2.6         ``ring_in_data[24]`` setup slack
-A          ff_n40C_1v95  +3.1         ``scan_out[4]`` late arrival
-B          ss_100C_1v60  +5.4         ``scan_out[3]`` late arrival
-B          tt_025C_1v80  -3.1         ``label1_valid`` hold slack
-B          ff_n40C_1v95  -3.3         ``scan_out[5]`` setup slack
+A          ss_100C_1v60  +9.5         ``clk`` late insertion
+A          tt_025C_1v80  -2.5         ``scan_out[1]`` early arrival
+A          ff_n40C_1v95  +2.9         ``scan_out[3]`` late arrival
+B          ss_100C_1v60  +5.0         ``scan_out[1]`` late arrival
+B          tt_025C_1v80  -2.7         ``label0_data[15]`` early arrival
+B          ff_n40C_1v95  +1.9         ``ring_out_data[13]`` late arrival
 =========  ============  ===========  ====================================
 
 The differences are the model's figure less the netlist's, from ``make
-model-check-all`` in run F3. On F2's layouts, with the views written again
+model-check-all`` in run F4 (release 1.0.2's run F3 gave at most 5.4 ps). On
+F2's layouts, with the views written again
 once the inputs of each gate were timed one by one, the worst was -16.0 ps
 (revision B, ``clk`` early insertion at ss). On the
 views of release 1.0 (runs MODEL-A and MODEL-B) every port of both
@@ -778,8 +785,8 @@ checks, with OpenROAD's design rule and antenna checks in place of the
 router's. The views of release 1.0 (runs TOP-A and TOP-B) and of run F2
 passed the checks without antennas. With the views rebuilt from run F2's
 layouts with the pin antenna models, both revisions pass with these
-figures, and run F3 repeats them on its own views with 224 nets, 0 open, 0
-router, design rule and antenna violations on each revision:
+figures, and runs F3 and F4 repeat them on their own views with 224 nets, 0
+open, 0 router, design rule and antenna violations on each revision:
 
 =====================================  ======================  ======================
                                        revision A              revision B

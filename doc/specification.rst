@@ -672,9 +672,9 @@ for its own tap count.
 
 For release 1.1 the RTL was changed for power, each change with its reason
 from run F3's power report or a surviving mutant: the memory port clock
-gates, the output buffers' gated storage, the look-ahead queue of 7 labels
-and the component table's registered free entry. It was frozen again at
-commit ``fb8dbb8``. The outlines were kept. Synthesis gives 28,082 cells,
-and the routed layouts of run G4 come to 43.24% (A) and 48.16% (B) by the
-floorplan check, within the targets' bounds, so the outline derivation
+gates, the output buffers' storage gated by entry, the look-ahead queue of 7
+labels and the component table's registered free entry. It was frozen again
+at commit ``1e12719``. The outlines were kept. Synthesis gives 28,082 cells,
+and the routed layouts of run F4 come to 43.24% (A) and 48.25% (B) by the
+sign-off command, within the targets' bounds, so the outline derivation
 above still holds.

@@ -490,6 +490,116 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - 0
      - SIGNOFF PASS on both (31 and 32 passed), record within 2%
      - `release-1.0.2`_
+   * - G1
+     - layouts at ``b86bd84``: memory port gates, release 1.0.2's tree
+     - 48
+     - +1.683 (A), +0.811 (B) (flow)
+     - 0
+     - +0.104 (A), +0.152 (B) (ff, flow)
+     -
+     -
+     - 43.50% (A), 48.48% (B)
+     - `release-1.1`_
+   * - P1
+     - sign-off power on G1
+     - 48
+     -
+     -
+     -
+     -
+     -
+     - 88.28 mW (A), 89.95 mW (B)
+     - `release-1.1`_
+   * - G2
+     - layouts at ``e5b6888``: output buffers gated, queue of 7
+     - 48
+     - +1.808 (A), +1.492 (B) (flow)
+     - 0
+     - +0.141 (A), +0.130 (B) (ff, flow)
+     -
+     -
+     - 43.58% (A), 48.77% (B, over the check's 48.5%)
+     - `release-1.1`_
+   * - P2
+     - sign-off power on G2, revision A
+     - 48
+     -
+     -
+     -
+     -
+     -
+     - 84.96 mW
+     - `release-1.1`_
+   * - G3
+     - layouts at ``853ff59``: storage gated by entry, tree sized to its load
+     - 48
+     - +1.193 (A), +1.282 (B) (flow)
+     - 0
+     - +0.121 (A), +0.148 (B) (ff, flow)
+     -
+     -
+     - 43.24% (A), 48.16% (B); clock check FAIL on A, 3.519 ns at an SRAM pin
+     - `release-1.1`_
+   * - G4
+     - layouts at ``d1fde39``: memory port gates at their pins
+     - 48
+     - +1.315 (A), +1.499 (B) (flow)
+     - 0
+     - +0.116 (A), +0.143 (B) (ff, flow)
+     -
+     - 0
+     - clock check 3.327 ns (A), 2.956 ns (B) at ss, placement wires
+     - `release-1.1`_
+   * - P4
+     - sign-off power, slack and clocks on G4
+     - 48
+     - +1.429 (A), +1.567 (B)
+     - 0
+     - +0.088 (A), +0.113 (B) (ff)
+     -
+     -
+     - 79.57 mW (A), 79.79 mW (B)
+     - `release-1.1`_
+   * - F4
+     - make signoff at ``1e12719``
+     - 48
+     - +1.547 (A), +1.471 (B)
+     - 0
+     - +0.137 (A), +0.129 (B) (ff)
+     -
+     - 0
+     - SIGNOFF PASS on both (30, 31 passed), 80.1 and 79.7 mW; B's floorplan and chain checks could not run
+     - `release-1.1`_
+   * - G5
+     - both layouts rebuilt at ``1e12719`` from F4's synthesis
+     - 48
+     -
+     -
+     -
+     -
+     -
+     - final DEFs equal to F4's; B's floorplan, chain, flush and netlist proofs pass
+     - `release-1.1`_
+   * - D-F3
+     - windowed density on F3's GDS
+     - 48
+     -
+     -
+     -
+     -
+     -
+     - every window under 35% on some layer, none over 60%
+     - `release-1.1`_
+   * - D-F4
+     - windowed density on F4's GDS
+     - 48
+     -
+     -
+     -
+     -
+     -
+     - every window under 35% on some layer, none over 60%
+     - `release-1.1`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst
@@ -502,3 +612,4 @@ rests on the typical-only macro view, so every slack here is an estimate.
 .. _release-1.0: release-1.0.rst
 .. _release-1.0.1: release-1.0.1.rst
 .. _release-1.0.2: release-1.0.2.rst
+.. _release-1.1: release-1.1.rst

@@ -10,61 +10,87 @@ register ring on its own clock sets thresholds and window offsets. The block
 is one flat level, `santee_pcd`, on sky130hd at 82 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![revision A after routing (release 1.0.2, run F3)](doc/images/routed-a.png)
+![revision A after routing (release 1.1, run F4)](doc/images/routed-a.png)
 
 Revision B, the shorter outline, is shown in
 [doc/images/routed-b.png](doc/images/routed-b.png).
 
-**Status: release 1.0.2, both revisions SIGNOFF PASS in run F3.** Release
-1.0.2 answers a review of release 1.0.1. The clock gate copies are bounded
-by the load their cell drives, which brings revision B's clock-pin slew at
-tt from 153 ps back under the 150 ps limit. The timing models are written as
-OpenSTA times gates, the abstract states each pin's antenna areas on every
-layer, and the trial tops judge antennas. The kit's density rules join the
-sign-off DRC, and the equivalence proofs now run from the RTL to both routed
-netlists. A whole `make signoff` on a clean clone of commit `35ceb06` with
-an empty build folder (run F3, 2026-12-26, 14:02 to 16:26) gave SIGNOFF PASS
-on revision A (30 passed) and on revision B (31 passed), and every project
-check passed. `signoff/pending` is empty. The release bars (`signoff run
---release`, run R3) then gave SIGNOFF PASS on both revisions with F3's
-layouts and record. The runs are recorded in
-[runs/release-1.0.2.rst](runs/release-1.0.2.rst).
+**Status: release 1.1, both revisions SIGNOFF PASS in run F4.** Release 1.1 lowers the block's power
+under the bench's workload from 104.8 mW (A) and 102.2 mW (B) in release
+1.0.2 to 80.1 mW (A) and 79.7 mW (B), under the 88 mW goal that the
+locked limits now hold for each slice of three. Each SRAM port's clock is
+gated from a register loaded one cycle ahead, the output buffers' storage
+is gated by entry, the clock tree's leaves are sized to their load, and the
+grower's look-ahead queue and free-entry logic keep only what the function
+needs. Every other target is unchanged. A whole `make signoff` on a clean
+clone of commit `1e12719` with an empty build folder (run F4, 2026-12-26,
+from 20:24) gave SIGNOFF PASS on revision A (30 passed) and SIGNOFF PASS on revision B (31 passed),
+and every project check passed, two of revision B's on run G5, a rebuild equal byte for byte, after a command beside F4 disturbed its build folder. The release bars (`signoff run --release`, run R4) are recorded in the release notes. `signoff/pending` is empty. The runs are recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst).
 
-The RTL is frozen at commit `0d0cf2d`.
+The RTL is frozen for release 1.1 at commit `1e12719`.
+
+## Releases
+
+| release | commit | date | verdict | judged under |
+|---|---|---|---|---|
+| 1.0 | `8796c42` (record `9ed550b`) | 2026-12-26 | SIGNOFF PASS on both revisions under the release bars (runs S-A7, S-B4) | limits without the power goal |
+| 1.0.1 | `e4e460c` (record `737d0ee`) | 2026-12-26 | not signed off: revision B's clock-pin slew (153 ps) and revision A's model check stood open (run F2) | limits without the power goal |
+| 1.0.2 | `35ceb06` (record `03412c2`, bars `2724bad`) | 2026-12-26 | SIGNOFF PASS on both revisions, and under the release bars (runs F3, R3) | limits without the power goal |
+| 1.1 | `1e12719` | 2026-12-26 | SIGNOFF PASS on both revisions (run F4); release bars in run R4 | current limits, with the 88 mW power goal |
+
+Releases 1.0 to 1.0.2 were judged without the power goal, so at their
+commits `signoff lock` fails against the current locked limits. `make` at
+those commits still rebuilds their layouts and figures.
 
 ## Targets
 
-Figures come from run F3 at commit `35ceb06` (see
-[runs/release-1.0.2.rst](runs/release-1.0.2.rst)) unless another run is
-named.
-Slack is at ss 100 C 1.60 V with 5% OCV and 0.35 ns setup uncertainty, hold
-at ff -40 C 1.95 V, with extracted wires.
+Figures of release 1.1 come from run F4 at commit `1e12719`, those of
+release 1.0.2 from run F3 at commit `35ceb06` (see
+[runs/release-1.1.rst](runs/release-1.1.rst) and
+[runs/release-1.0.2.rst](runs/release-1.0.2.rst)), unless another run is
+named. Slack is at ss 100 C 1.60 V with 5% OCV and 0.35 ns setup
+uncertainty, hold at ff -40 C 1.95 V, with extracted wires.
 
-| target | specification | revision A | revision B |
-|---|---|---|---|
-| core clock, setup slack at ss (func / shift) | 12.2 ns met | +1.819 / +3.672 ns | +1.009 / +1.443 ns |
-| hold slack at ff (func / shift) | met, 50 ps uncertainty | +0.148 / +0.148 ns | +0.136 / +0.136 ns |
-| setup slack at tt / ff (func) | met | +4.102 / +4.557 ns | +4.058 / +4.540 ns |
-| clock insertion, clk / ring_clk, ss, to every register and SRAM clock pin (project's clock script) | at most 3.5 ns | 2.867 / 1.517 ns | 2.924 / 1.677 ns |
-| clock-pin slew at tt (sign-off limit) | 150 ps | 129.9 ps (226 ps at ss) | 117.4 ps (200 ps at ss) |
-| sustained rate (bench workload) | 1.0 event per cycle per beam | 1.0000 | 1.0000 |
-| cells | about 37,000 | 30,243 at `COMPONENT_DEPTH` 48, the most the accepted depths give (run S2) | same netlist |
-| utilization | 43% (A), 48% (B) | 43.49% | 48.30% |
-| outline, die | about 1.6:1 | 3,283.48 x 2,061.76 um (6.770 mm2), core 1.60:1 | 3,283.48 x 1,849.60 um (6.073 mm2), core 1.79:1 |
-| pins | west, east, south in place in B; north moved with the edge | | 206 in place, 18 moved by 212.16 um |
-| static IR drop, 4 mW per SRAM, fed at the strap ends | at most 3% per rail | 0.73% (13.1 mV) | 0.70% (12.7 mV) |
-| supply current density, worst, at 100 C and ff currents (project's check) | technology LEF's limits | 75.3% | 57.9% |
-| DRC (density deck included), LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| metal density, worst layer over the die | the kit's deck: at most 60% | 24.3% (met4) | 22.7% (met2) |
-| timing models against the netlist (project's check) | within 20 ps | 5.1 ps | 5.4 ps |
-| label latency without backpressure | at most 12 cycles | 10 cycles on RTL (`make latency`) | same netlist |
-| equivalence with revision A | proved | | equiv PASS, frozen logic PASS |
-| coverage, lines / branches | 90% | 99.2% / 98.6% | 99.2% / 98.6% |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 16 (90% / 80%) | 27 / 16 |
-| power under the workload (estimate) | | 104.8 mW, of which 36.5 mW from the SRAM view and 32.0 mW the specification's SRAM allowance; 72.8 mW without the allowance | 102.2 mW; 70.2 mW without the allowance |
+| target | specification | A, 1.1 (F4) | B, 1.1 (F4) | A, 1.0.2 (F3) | B, 1.0.2 (F3) |
+|---|---|---|---|---|---|
+| power under the workload at tt (estimate) | at most 88 mW | 80.1 mW | 79.7 mW | 104.8 mW | 102.2 mW |
+| core clock, setup slack at ss (func / shift) | 12.2 ns met | +1.547 / +3.804 ns | +1.471 / +3.095 ns | +1.819 / +3.672 ns | +1.009 / +1.443 ns |
+| hold slack at ff (func / shift) | met, 50 ps uncertainty | +0.137 / +0.137 ns | +0.129 / +0.130 ns | +0.148 / +0.148 ns | +0.136 / +0.136 ns |
+| setup slack at tt / ff (func) | met | +4.351 / +4.714 ns | +4.179 / +4.619 ns | +4.102 / +4.557 ns | +4.058 / +4.540 ns |
+| clock insertion, clk / ring_clk, ss, to every register and SRAM clock pin (project's clock script) | at most 3.5 ns | 3.174 / 1.564 ns | 2.757 / 2.098 ns | 2.867 / 1.517 ns | 2.924 / 1.677 ns |
+| clock-pin slew at tt (sign-off limit) | 150 ps | 122.0 ps | 120.3 ps | 129.9 ps | 117.4 ps |
+| sustained rate (bench workload) | 1.0 event per cycle per beam | 1.0000 | 1.0000 | 1.0000 | 1.0000 |
+| cells | about 37,000 | 28,082 at `COMPONENT_DEPTH` 48 | same netlist | 30,243 | same netlist |
+| utilization | 43% (A), 48% (B) | 43.24% | 48.25% | 43.49% | 48.30% |
+| outline, die | about 1.6:1 | 3,283.48 x 2,061.76 um (6.770 mm2), core 1.60:1 | 3,283.48 x 1,849.60 um (6.073 mm2), core 1.79:1 | same | same |
+| pins | west, east, south in place in B; north moved with the edge | | 206 in place, 18 moved by 212.16 um | | same |
+| static IR drop, 4 mW per SRAM, fed at the strap ends | at most 3% per rail | 0.54% (9.7 mV) | 0.54% (9.6 mV) | 0.73% (13.1 mV) | 0.70% (12.7 mV) |
+| supply current density, worst, at 100 C and ff currents (project's check) | technology LEF's limits | 58.7% | 46.4% | 75.3% | 57.9% |
+| DRC (density deck included), LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| metal density, worst layer over the die | the kit's deck: at most 60% | 24.3% (met4) | 22.7% (met2) | 24.3% (met4) | 22.7% (met2) |
+| timing models against the netlist (project's check) | within 20 ps | 9.5 ps | 5.0 ps | 5.1 ps | 5.4 ps |
+| label latency without backpressure | at most 12 cycles | 10 cycles on RTL (`make latency`) | same netlist | 10 cycles | same netlist |
+| equivalence with revision A | proved | | equiv PASS, frozen logic PASS | | equiv PASS, frozen logic PASS |
+| coverage, lines / branches | 90% | 99.2% / 98.6% | 99.2% / 98.6% | 99.2% / 98.6% | 99.2% / 98.6% |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 16 (97% / 80%) | 29 / 16 (97% / 80%) | 27 / 16 | 27 / 16 |
 
 Figures that involve the SRAMs (their delays, power and IR drop) rest on the
 typical-only SRAM view and are estimates.
+
+Power by group (`make power-groups`, from the command's power of each
+instance, mW, estimates):
+
+| group | A, 1.1 (F4) | B, 1.1 (F4) | A, 1.0.2 (F3) | B, 1.0.2 (F3) |
+|---|---|---|---|---|
+| SRAMs, their Liberty view | 19.7 | 19.7 | 36.5 | 36.5 |
+| SRAM allowance of the specification | 32.0 | 32.0 | 32.0 | 32.0 |
+| clkbuf and clkinv cells | 11.6 | 10.8 | 17.4 | 14.4 |
+| clock gates | 6.0 | 6.1 | 4.9 | 5.0 |
+| flip-flops and the lockup latch | 7.3 | 7.3 | 10.6 | 10.6 |
+| other logic, taps, fill and decap | 3.5 | 3.8 | 3.5 | 3.7 |
+| total | 80.1 | 79.7 | 104.8 | 102.2 |
+| total without the allowance | 48.1 | 47.7 | 72.8 | 70.2 |
 
 ## Documents
 
@@ -75,21 +101,21 @@ typical-only SRAM view and are estimates.
 - [runs/](runs/README.rst): every run that decided something
 
 No item stands in `signoff/pending`. Weaknesses that pass the checks are
-listed in the runs and the design review. The tree builder's count of clock
-buffers spreads by several hundred cells between builds of one netlist, and
-the clock power with it (14.4 to 19.0 mW over runs F2 and F3). The kit's
-windowed density script, which sign-off does not run, would find every metal
-under its 35% minimum over the block. The bench runs for about 42 to 46 s in
-the sign-off command, over its advice of 40 s, because the RTL's own
-assertions take most of the time. The sign-off command's `rtl` check rests
-13 of 27,591 compare points (`u_sweep.density`) on random simulation; the
-project's own proofs cover them (see the integration notes, section
-"Equivalence proofs"). One surviving mutant (93) changes no output under
-any legal input and stays. The logic that the other two such survivors of
-run FAULTS-1 changed, look-ahead slot 11 and the second free entry, was
-removed. The current density check takes the
-drop analysis' model, in which each SRAM's current enters at one point of
-its rings. The SRAM figures are estimates.
+listed in the runs and the design review. The kit's windowed density script,
+which sign-off does not run, finds every 700 um window over the block under
+its 35% minimum on some layer, and the block's fill cannot reach it (the
+integration notes, section "Windowed density", give what a top must waive).
+The bench runs for about 42 to 48 s in the sign-off command, over its advice
+of 40 s, because the RTL's own assertions take most of the time. The
+sign-off command's `rtl` check rests 13 of 27,415 compare points
+(`u_sweep.density`) on random simulation; the project's own proofs cover
+them (see the integration notes, section "Equivalence proofs"). Mutant 93
+of the command's draw changes no output under any legal input and stays; the
+other four survivors are caught by the project's fault patches. Several
+groups of flops with a low load duty stay on the free clock (about 2.3 mW by
+estimate, listed in the release 1.1 record). The current density check takes
+the drop analysis' model, in which each SRAM's current enters at one point
+of its rings. The SRAM figures are estimates.
 
 ## Building and checking
 
