@@ -600,6 +600,16 @@ rests on the typical-only macro view, so every slack here is an estimate.
      -
      - every window under 35% on some layer, none over 60%
      - `release-1.1`_
+   * - R4
+     - release bars on F4's layouts and record
+     - 48
+     - +1.547 (A), +1.471 (B)
+     - 0
+     - +0.137 (A), +0.129 (B) (ff)
+     -
+     - 0
+     - A: SIGNOFF PASS santee_pcd-a; B: not finished
+     - `release-1.1`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst

@@ -247,7 +247,13 @@ storage as plain registers they were proved or set aside.
 Release bars (run R4)
 ---------------------
 
-@R4@
+R4 applied the release bars (``signoff run --release``) to F4's layouts and
+build, in F4's clone with F4's record in ``runs/signoff.csv``, one revision
+at a time from 22:33, each into a folder of its own so that F4's project
+checks could go on reading F4's reports::
+
+    SIGNOFF PASS santee_pcd-a: 31 passed; not applicable: frozen, rebuilt, levels
+    revision B: not finished when this record was written
 
 Not run or not checked
 ----------------------
