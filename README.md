@@ -135,7 +135,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A kit in
 | `make place` | floorplan and placement of revision A into `build/layout-a/` (`REVISION=b` for revision B) |
 | `make gds` | clock tree, routing, fill and GDS of revision A (`REVISION=b` for revision B) |
 | `make check-floorplan check-placed check-chains scan-flush clock-check units xcheck latency` | the project's own checks |
-| `make lookahead` | proof by induction, on the sweep and the grower, that the look-ahead queue holds at most 7 labels and that a decided bin always has its previous labels (SymbiYosys with Z3) |
+| `make lookahead` | proof by induction, on the sweep and the grower, that the look-ahead queue holds at most 7 labels and that a decided bin always has its previous labels (SymbiYosys with Z3), and `make lookahead-bad`, which must not prove a bound of 6 |
 | `make xcheck-bad` | the four-state reset check on a copy of the RTL with a planted fault, which must fail |
 | `make equivalence-route equivalence-route-bad` | revision A's routed netlist proved equal to its placed netlist, and a copy with one gate changed, which must fail |
 | `make signoff` | both revisions to GDS, the sign-off command on both with their figures recorded in `runs/signoff.csv` (`SIGNOFF_FLAGS=--release` for the release bars instead), every project check on both layouts, the views, the model check and the trial tops |
