@@ -608,7 +608,7 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - +0.137 (A), +0.129 (B) (ff)
      -
      - 0
-     - A: SIGNOFF PASS santee_pcd-a; B: not finished
+     - SIGNOFF PASS santee_pcd-a (31 passed), santee_pcd-b (32 passed)
      - `release-1.1`_
 
 .. _synthesis-depth: synthesis-depth.rst

@@ -249,11 +249,22 @@ Release bars (run R4)
 
 R4 applied the release bars (``signoff run --release``) to F4's layouts and
 build, in F4's clone with F4's record in ``runs/signoff.csv``, one revision
-at a time from 22:33, each into a folder of its own so that F4's project
-checks could go on reading F4's reports::
+at a time, each into a folder of its own so that F4's project checks could
+go on reading F4's reports. Revision A ran from 22:33 to 23:36 on
+2026-12-26. Revision B's first run (from 23:36) was stopped at 00:35 after
+every group through ``goals`` had passed, before the command wrote its
+verdict and ``report.json``; it decides nothing and is not counted. Revision
+B was run again on the same layouts (final DEF checksum unchanged,
+``027b1cbb9a4c...``) from 00:53 to 01:54 on 2026-12-27::
 
     SIGNOFF PASS santee_pcd-a: 31 passed; not applicable: frozen, rebuilt, levels
-    revision B: not finished when this record was written
+    SIGNOFF PASS santee_pcd-b: 32 passed; not applicable: rebuilt, levels
+
+Figures of the release bars (the command's ``figures:`` line): power A
+80.08 mW, B 79.66 mW; setup slack at ss A +1.547 ns, B +1.471 ns; hold
+slack at ff A +0.137 ns, B +0.129 ns. The ``record`` check passed on both
+(17 items: every figure measured and recorded, each equal to F4's record
+within the command's tolerance).
 
 Not run or not checked
 ----------------------

@@ -15,7 +15,7 @@ is one flat level, `santee_pcd`, on sky130hd at 82 MHz, with eight
 Revision B, the shorter outline, is shown in
 [doc/images/routed-b.png](doc/images/routed-b.png).
 
-**Status: release 1.1, both revisions SIGNOFF PASS in run F4.** Release 1.1
+**Status: release 1.1, both revisions SIGNOFF PASS in run F4 and under the release bars in run R4.** Release 1.1
 lowers the block's power under the bench's workload from 104.8 mW (A) and
 102.2 mW (B) in release 1.0.2 to 80.1 mW (A) and 79.7 mW (B), under the 88
 mW goal that the locked limits now hold for each slice of three. Each SRAM
@@ -27,9 +27,10 @@ signoff` on a clean clone of commit `1e12719` with an empty build folder
 (run F4, 2026-12-26, 20:24 to 23:04) gave SIGNOFF PASS on revision A (30
 passed) and on revision B (31 passed), and every project check passed. Two
 of revision B's checks ran on run G5, a rebuild equal byte for byte, after a
-command run beside F4 disturbed F4's build folder. The release bars (run R4)
-gave SIGNOFF PASS on revision A, and revision B's run had not finished when
-this was written. `signoff/pending` is empty. The runs are recorded in
+command run beside F4 disturbed F4's build folder. The release bars (run R4,
+`signoff run --release` on F4's layouts and record) gave SIGNOFF PASS on
+revision A (31 passed) and on revision B (32 passed). Release 1.1 is signed
+off at commit `1e12719` with record `bfe6aa2`. `signoff/pending` is empty. The runs are recorded in
 [runs/release-1.1.rst](runs/release-1.1.rst).
 
 The RTL is frozen for release 1.1 at commit `1e12719`.
@@ -41,7 +42,7 @@ The RTL is frozen for release 1.1 at commit `1e12719`.
 | 1.0 | `8796c42` (record `9ed550b`) | 2026-12-26 | SIGNOFF PASS on both revisions under the release bars (runs S-A7, S-B4) | limits without the power goal |
 | 1.0.1 | `e4e460c` (record `737d0ee`) | 2026-12-26 | not signed off: revision B's clock-pin slew (153 ps) and revision A's model check stood open (run F2) | limits without the power goal |
 | 1.0.2 | `35ceb06` (record `03412c2`, bars `2724bad`) | 2026-12-26 | SIGNOFF PASS on both revisions, and under the release bars (runs F3, R3) | limits without the power goal |
-| 1.1 | `1e12719` | 2026-12-26 | SIGNOFF PASS on both revisions (run F4); release bars (run R4): A passed, B not finished | current limits, with the 88 mW power goal |
+| 1.1 | `1e12719` (record `bfe6aa2`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F4), and under the release bars (run R4) | current limits, with the 88 mW power goal |
 
 Releases 1.0 to 1.0.2 were judged without the power goal, so at their
 commits `signoff lock` fails against the current locked limits. `make` at
