@@ -81,17 +81,18 @@ lookahead-bad: tests/formal/lookahead.sby tests/formal/lookahead_top.sv
 # supply feed points for the sign-off command: both ends of every met5 strap of
 # VDD and VSS, written from the final DEFs into the files that the two
 # configurations include; supply-sources-check fails on a stale committed file.
-# These targets name no DEF as a prerequisite, so that they never start the
-# layout; a missing DEF fails the scripts.
+# These targets read the DEFs through layout_read and never start the layout.
 POWER_BUILD ?= build/power
 SUPPLY_SOURCES = python3 scripts/supply_sources.py
 
 .PHONY: supply-sources supply-sources-check supply-sources-bad
 supply-sources: scripts/supply_sources.py
+	$(call layout_read,build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def)
 	$(SUPPLY_SOURCES) build/layout-a/santee_pcd.final.def signoff/santee_pcd_a.sources.toml
 	$(SUPPLY_SOURCES) build/layout-b/santee_pcd.final.def signoff/santee_pcd_b.sources.toml
 
 supply-sources-check: scripts/supply_sources.py
+	$(call layout_read,build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def)
 	mkdir -p $(POWER_BUILD)
 	for revision in a b; do \
 	  $(SUPPLY_SOURCES) build/layout-$$revision/santee_pcd.final.def $(POWER_BUILD)/santee_pcd_$$revision.sources.toml || exit 1; \
@@ -103,6 +104,7 @@ supply-sources-check: scripts/supply_sources.py
 # a copy of revision A's supply wiring without its met5 straps, and one with an
 # extension on a met5 stripe that the generator does not read: both must fail
 supply-sources-bad: scripts/supply_sources.py
+	$(call layout_read,build/layout-a/santee_pcd.final.def)
 	mkdir -p $(POWER_BUILD)
 	awk '/^DIEAREA/; /^SPECIALNETS/,/^END SPECIALNETS/' build/layout-a/santee_pcd.final.def | grep -v ' met5 ' > $(POWER_BUILD)/no_met5.def
 	awk '/^DIEAREA/; /^SPECIALNETS/,/^END SPECIALNETS/' build/layout-a/santee_pcd.final.def \
@@ -126,6 +128,7 @@ DENSITY_CHECK = $(PYTHON_EXE) scripts/density_windows.py --kit $(DENSITY_KIT)
 
 .PHONY: density-windows density-windows-bad
 density-windows: scripts/density_windows.py
+	$(call layout_read,$(DENSITY_GDS))
 	$(DENSITY_CHECK) --gds $(DENSITY_GDS) --output $(DENSITY_DIR)
 
 # a missing GDS and a GDS without the top cell: the check must fail on both
@@ -140,21 +143,93 @@ density-windows-bad: scripts/density_windows.py
 	grep '^density_windows: FAIL' build/density-bad/empty.log
 	@echo "density-windows-bad: PASS (the check refused both inputs)"
 
+# supply current of the fast corner over that of tt, for CURRENT_SCALE below
+# The sign-off command's power check runs alone at each corner on both
+# revisions' final layouts, one run at a time, from configurations that include
+# the committed ones and set only the power corner. The SRAMs' Liberty is
+# typical only and power.macro_mw adds the same figure at every corner, so the
+# ratio is taken on the logic (all but the macros). The summary refuses a
+# report made from another DEF than the one now in place. These targets name
+# no DEF as a prerequisite, so that they never start the layout.
+CURRENT_SCALE_DIR ?= build/current-scale
+CURRENT_SCALE_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CURRENT_SCALE_REPORT = python3 scripts/current_scale.py
+
+# power check at one corner: folder, revision, configuration, corner
+define current_scale_run
+printf 'include = "%s"\n\n[power]\ncorner = "%s"\n' $(3) $(4) > $(1)/santee_pcd-$(2).$(4).toml; \
+signoff run $(1)/santee_pcd-$(2).$(4).toml --only power --out $(1)/santee_pcd-$(2)/$(4) -j 4 \
+  > $(1)/santee_pcd-$(2).$(4).log 2>&1
+endef
+
+
+.PHONY: current-scale current-scale-report current-scale-bad
+current-scale:
+	$(call layout_read,build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def)
+	mkdir -p $(CURRENT_SCALE_DIR)
+	for revision in a b; do \
+	  test -f build/layout-$$revision/santee_pcd.final.def \
+	    || { echo "current-scale: FAIL (no build/layout-$$revision/santee_pcd.final.def)"; exit 1; }; \
+	done
+	for run in a:santee_pcd b:santee_pcd_b; do \
+	  revision=$${run%%:*}; \
+	  for corner in $(CURRENT_SCALE_CORNERS); do \
+	    echo "santee_pcd-$$revision: power at $$corner"; \
+	    $(call current_scale_run,$(CURRENT_SCALE_DIR),$$revision,signoff/$${run#*:}.toml,$$corner) \
+	      || { tail -5 $(CURRENT_SCALE_DIR)/santee_pcd-$$revision.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(MAKE) current-scale-report
+
+current-scale-report:
+	$(CURRENT_SCALE_REPORT) $(CURRENT_SCALE_DIR)/santee_pcd-a $(CURRENT_SCALE_DIR)/santee_pcd-b \
+	  > $(CURRENT_SCALE_DIR)/current_scale.txt; status=$$?; cat $(CURRENT_SCALE_DIR)/current_scale.txt; exit $$status
+
+# a corner that the configuration lacks must stop the run, and a revision
+# without its ff report, with one that has no SRAM figure or with one made
+# from another DEF must fail the summary
+current-scale-bad:
+	rm -rf $(CURRENT_SCALE_DIR)/bad
+	mkdir -p $(CURRENT_SCALE_DIR)/bad
+	! { $(call current_scale_run,$(CURRENT_SCALE_DIR)/bad,a,signoff/santee_pcd.toml,ff_n40C_1v96); }
+	grep 'power.corner must be one of' $(CURRENT_SCALE_DIR)/bad/santee_pcd-a.ff_n40C_1v96.log
+	for corner in ss_100C_1v60 tt_025C_1v80; do \
+	  for bad in missing garbled stale; do \
+	    mkdir -p $(CURRENT_SCALE_DIR)/bad/$$bad/$$corner; \
+	    cp $(CURRENT_SCALE_DIR)/santee_pcd-a/$$corner/report.json $(CURRENT_SCALE_DIR)/bad/$$bad/$$corner/ || exit 1; \
+	  done; \
+	done
+	mkdir -p $(CURRENT_SCALE_DIR)/bad/garbled/ff_n40C_1v95 $(CURRENT_SCALE_DIR)/bad/stale/ff_n40C_1v95
+	sed 's/"macro_power_mw"/"sram_power_mw"/' $(CURRENT_SCALE_DIR)/santee_pcd-a/ff_n40C_1v95/report.json \
+	  > $(CURRENT_SCALE_DIR)/bad/garbled/ff_n40C_1v95/report.json
+	sed 's#\("build/layout-a/santee_pcd.final.def": "\)[0-9a-f]*#\10000#' $(CURRENT_SCALE_DIR)/santee_pcd-a/ff_n40C_1v95/report.json \
+	  > $(CURRENT_SCALE_DIR)/bad/stale/ff_n40C_1v95/report.json
+	! $(CURRENT_SCALE_REPORT) $(CURRENT_SCALE_DIR)/bad/missing > $(CURRENT_SCALE_DIR)/bad/missing.log
+	grep -x 'current_scale: FAIL (no report at .*/bad/missing/ff_n40C_1v95/report.json)' $(CURRENT_SCALE_DIR)/bad/missing.log
+	! $(CURRENT_SCALE_REPORT) $(CURRENT_SCALE_DIR)/bad/garbled > $(CURRENT_SCALE_DIR)/bad/garbled.log
+	grep "current_scale: FAIL (.*/bad/garbled/ff_n40C_1v95/report.json: KeyError 'macro_power_mw')" \
+	  $(CURRENT_SCALE_DIR)/bad/garbled.log
+	! $(CURRENT_SCALE_REPORT) $(CURRENT_SCALE_DIR)/bad/stale > $(CURRENT_SCALE_DIR)/bad/stale.log
+	grep -x 'current_scale: FAIL (.*/bad/stale/ff_n40C_1v95/report.json: ValueError build/layout-a/santee_pcd.final.def has changed since the run)' \
+	  $(CURRENT_SCALE_DIR)/bad/stale.log
+	@echo "current-scale-bad: PASS (the run and the summary refused all four inputs)"
+
 # current density of the supply grid from the sign-off run's static drop
 # analysis, held to the technology LEF's DCCURRENTDENSITY carried to 100 C.
 # CURRENT_SCALE carries the tt currents to the fast corner: the logic's current
-# there over its current at tt, 1.056 on both revisions by the command's power
-# check at each corner. The SRAM view is typical only, so the SRAMs' currents
-# are scaled as the logic's.
+# there over its current at tt, 1.0564 on revision A and 1.0554 on revision B
+# of release 1.2 by make current-scale, rounded up. The SRAM view is typical
+# only, so the SRAMs' currents are scaled as the logic's.
 TECH_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CURRENT_IR ?= build/signoff/santee_pcd-$(REVISION)/ir
-CURRENT_SCALE ?= 1.06
+CURRENT_SCALE ?= 1.057
 CURRENT_CHECK = python3 scripts/current_density.py --def $(LAYOUT_DIR)/santee_pcd.final.def \
   --tech-lef $(TECH_LEF) --macro-lef $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
   --current-scale $(CURRENT_SCALE)
 
 .PHONY: current-density current-density-all current-density-bad
 current-density: scripts/current_density.py
+	$(call layout_read,$(LAYOUT_DIR)/santee_pcd.final.def)
 	$(CURRENT_CHECK) --ir $(CURRENT_IR)
 
 current-density-all:
@@ -166,6 +241,7 @@ current-density-all:
 # the sign-off run's VDD currents ten times over: the check must fail, and on
 # VDD, so that the bad copy and not the real VSS figures made it fail
 current-density-bad: scripts/current_density.py
+	$(call layout_read,$(LAYOUT_DIR)/santee_pcd.final.def)
 	mkdir -p $(POWER_BUILD)/ir-bad
 	awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 10 } 1' $(CURRENT_IR)/VDD.current.csv > $(POWER_BUILD)/ir-bad/VDD.current.csv
 	cp $(CURRENT_IR)/VSS.current.csv $(POWER_BUILD)/ir-bad/VSS.current.csv
@@ -265,6 +341,7 @@ POWER_BAD = build/power-bad
 
 .PHONY: power-groups power-groups-bad
 power-groups: scripts/power_groups.py
+	$(call layout_read,build/layout-a/santee_pcd.gds build/layout-b/santee_pcd.gds)
 	for run in $(POWER_RUNS); do \
 	  python3 scripts/power_groups.py $$run --limits signoff/santee_pcd.limits.toml \
 	    --output $$run/power_groups.rst || exit 1; done
@@ -279,36 +356,168 @@ power-groups-bad: scripts/power_groups.py
 
 # layout pictures, in OpenROAD from the placed and the final DEF, and the
 # floorplan check
-.PHONY: picture picture-final check-floorplan check-placed
+# The DEF is read through layout_read, so a picture is drawn again on every
+# call.
+.PHONY: picture picture-final check-floorplan check-floorplan-bad check-placed
 picture: $(LAYOUT_DIR)/santee_pcd-$(REVISION).png
 picture-final: $(LAYOUT_DIR)/santee_pcd-$(REVISION).final.png
 
-$(LAYOUT_DIR)/santee_pcd-$(REVISION).png: $(LAYOUT_DIR)/santee_pcd.place.def scripts/picture.tcl
+$(LAYOUT_DIR)/santee_pcd-$(REVISION).png: scripts/picture.tcl FORCE
+	$(call layout_read,$(LAYOUT_DIR)/santee_pcd.place.def)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl \
-	  RUN_LOG_NAME_STEM=picture LAYOUT_DEF=$(abspath $<) PICTURE=$(abspath $@)
+	  RUN_LOG_NAME_STEM=picture LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/santee_pcd.place.def) PICTURE=$(abspath $@)
 
-$(LAYOUT_DIR)/santee_pcd-$(REVISION).final.png: $(LAYOUT_DIR)/santee_pcd.final.def scripts/picture.tcl
+$(LAYOUT_DIR)/santee_pcd-$(REVISION).final.png: scripts/picture.tcl scripts/mark_spares.py FORCE
+	$(call layout_read,$(LAYOUT_DIR)/santee_pcd.final.def)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/picture.tcl \
-	  RUN_LOG_NAME_STEM=picture_final LAYOUT_DEF=$(abspath $<) PICTURE=$(abspath $@) PICTURE_ROUTED=1
+	  RUN_LOG_NAME_STEM=picture_final LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/santee_pcd.final.def) PICTURE=$(abspath $@).tmp.png PICTURE_ROUTED=1
+	python3 scripts/mark_spares.py --png $@.tmp.png --def $(LAYOUT_DIR)/santee_pcd.final.def \
+	  --spares $(LAYOUT_DIR)/spares.txt --output $@
+	rm $@.tmp.png
 
 CHECK_DEF ?= $(LAYOUT_DIR)/santee_pcd.place.def
 
-check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl
+FLOORPLAN_SPARES ?= $(dir $(CHECK_DEF))spares.txt
+FLOORPLAN_BAD ?= build/floorplan-bad-$(REVISION)
+
+check-floorplan: scripts/check_floorplan.tcl
+	$(call layout_read,$(CHECK_DEF))
 	$(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan LAYOUT_DEF=$(abspath $(CHECK_DEF))
+	  RUN_LOG_NAME_STEM=check_floorplan LAYOUT_DEF=$(abspath $(CHECK_DEF)) \
+	  SPARE_LIST=$(abspath $(FLOORPLAN_SPARES))
+
+# a spare flop with its data input cut from the tie, and a spare list without
+# one flop: the scan rule must fail on both
+check-floorplan-bad: scripts/check_floorplan.tcl tests/faults/def_faults.py
+	$(call layout_read,$(CHECK_DEF))
+	rm -rf $(FLOORPLAN_BAD)
+	mkdir -p $(FLOORPLAN_BAD)
+	$(DEF_FAULT) $(CHECK_DEF) $(FLOORPLAN_BAD)/untied.def disconnected spare_g04_dfrtp_2_0 D
+	! $(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_untied LAYOUT_DEF=$(abspath $(FLOORPLAN_BAD))/untied.def \
+	  SPARE_LIST=$(abspath $(FLOORPLAN_SPARES)) > $(FLOORPLAN_BAD)/untied.log 2>&1
+	grep -x '  plain flop spare_g04_dfrtp_2_0 (sky130_fd_sc_hd__dfrtp_2)' $(FLOORPLAN_BAD)/untied.log
+	grep -F 'FAIL scan: 1 flops have no scan input' $(FLOORPLAN_BAD)/untied.log
+	grep -v ' spare_g05_dfrtp_2_1 ' $(FLOORPLAN_SPARES) > $(FLOORPLAN_BAD)/spares.txt
+	! $(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_unlisted LAYOUT_DEF=$(abspath $(CHECK_DEF)) \
+	  SPARE_LIST=$(abspath $(FLOORPLAN_BAD))/spares.txt > $(FLOORPLAN_BAD)/unlisted.log 2>&1
+	grep -x '  plain flop spare_g05_dfrtp_2_1 (sky130_fd_sc_hd__dfrtp_2)' $(FLOORPLAN_BAD)/unlisted.log
+	rm -f $(FLOORPLAN_BAD)/untied.def
+	@echo "check-floorplan-bad: the scan rule failed on both copies, as it must"
 
 # unconstrained endpoints, names that match nothing, illegal macros and
 # unconnected supplies on the placed design
+# The spares' pins that their tie holds are left out for the instances in
+# PLACED_SPARES only.
 PLACED_SDC ?= constraints/santee_pcd_func.sdc
+PLACED_SPARES ?= $(LAYOUT_DIR)/spares.txt
 
-check-placed: $(CHECK_DEF) scripts/check_placed.tcl
+check-placed: scripts/check_placed.tcl
+	$(call layout_read,$(CHECK_DEF))
+	@test -f $(PLACED_SPARES) || { echo "$@: FAIL (no $(PLACED_SPARES))"; exit 1; }
 	$(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
-	  RUN_LOG_NAME_STEM=check_placed LAYOUT_DEF=$(abspath $<) FLOW_SCAN_FREE=0 \
+	  RUN_LOG_NAME_STEM=check_placed LAYOUT_DEF=$(abspath $(CHECK_DEF)) FLOW_SCAN_FREE=0 \
+	  SPARE_LIST=$(abspath $(PLACED_SPARES)) \
 	  CHECK_SDC="$(abspath $(PLACED_SDC))" > $(LAYOUT_DIR)/check_placed.log 2>&1 \
 	  || { grep -E 'FAIL|ERROR' $(LAYOUT_DIR)/check_placed.log; false; }
 	@if grep -E 'STA-0366|STA-0367|STA-0368|not found' $(LAYOUT_DIR)/check_placed.log; then \
 	  echo "check_placed: FAIL (a constraint matches nothing)"; false; fi
 	@grep 'check_placed:' $(LAYOUT_DIR)/check_placed.log
+
+# figures of the spare plan: setup slack at every endpoint of revision A at ss
+# with the sign-off run's extraction, and the delay and transition of cells
+# driving a wire at ss
+SPARE_PLAN_SPEF ?= build/signoff/santee_pcd-a/parasitics/ss_100C_1v60.spef
+SS_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: spare-plan
+spare-plan: scripts/endpoint_slack.tcl scripts/spare_reach.py
+	$(call layout_read,build/layout-a/santee_pcd.final.def $(SPARE_PLAN_SPEF))
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  SRAM_LEF=$(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef SRAM_LIB=$(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+	  CELL_LIB=$(SS_LIB) LAYOUT_DEF=build/layout-a/santee_pcd.final.def LAYOUT_SDC=constraints/santee_pcd_func.sdc \
+	  LAYOUT_SPEF=$(SPARE_PLAN_SPEF) openroad -exit -no_init -threads 4 scripts/endpoint_slack.tcl \
+	  > build/spare_plan.log 2>&1 || { tail -5 build/spare_plan.log; false; }
+	grep -E '^(endpoints|lower_quartile|median|upper_quartile) ' build/spare_plan.log
+	python3 scripts/spare_reach.py --lib $(SS_LIB) inv_4 buf_4 a22oi_2 nand2_1 and2_1 nor2_1 nor3_1 o21ai_0
+
+# spare cells: each group in its sites, of the configured mix, its inputs on
+# its own tie and its outputs open, and every logic cell within reach of a
+# group. The mix is read from the layout settings by a make of its own,
+# without this make's flags, so that make -n shows it too.
+SPARES_DEF ?= $(LAYOUT_DIR)/santee_pcd.final.def
+SPARES_LIST ?= $(LAYOUT_DIR)/spares.txt
+SPARES_BAD ?= build/spares-bad-$(REVISION)
+SPARE_GROUPS = 36
+SPARE_REACH = 400
+CELL_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+spare_row = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/config.mk REVISION=$(REVISION) \
+  --eval 'spare-row: ; @echo $$(SPARE_$(1)_ROW)' spare-row)
+CHECK_SPARES = python3 scripts/check_spares.py --spares $(SPARES_LIST) --lef $(CELL_LEF) \
+  --lower-row "$(call spare_row,LOWER)" --upper-row "$(call spare_row,UPPER)" \
+  --groups $(SPARE_GROUPS) --reach $(SPARE_REACH)
+DEF_FAULT = python3 tests/faults/def_faults.py
+
+.PHONY: check-spares check-spares-bad
+check-spares: scripts/check_spares.py
+	$(call layout_read,$(SPARES_DEF))
+	@test -f $(SPARES_LIST) || { echo "$@: FAIL (no $(SPARES_LIST))"; exit 1; }
+	$(CHECK_SPARES) $(SPARES_DEF)
+
+# bad copies of the DEF, on each of which the check must fail with its own
+# line: a spare removed, moved, resized, swapped to a scan flop, an input
+# untied, an output on a logic net and a logic pin on a tie net
+check-spares-bad: scripts/check_spares.py tests/faults/def_faults.py
+	$(call layout_read,$(SPARES_DEF))
+	@test -f $(SPARES_LIST) || { echo "$@: FAIL (no $(SPARES_LIST))"; exit 1; }
+	rm -rf $(SPARES_BAD)
+	mkdir -p $(SPARES_BAD)
+	$(DEF_FAULT) $(SPARES_DEF) $(SPARES_BAD)/removed.def removed spare_g35_xor2_2_0
+	! $(CHECK_SPARES) $(SPARES_BAD)/removed.def > $(SPARES_BAD)/removed.log 2>&1
+	grep -x 'FAIL spare_g35_xor2_2_0 (group g35) is missing from the DEF' $(SPARES_BAD)/removed.log
+	$(DEF_FAULT) $(SPARES_DEF) $(SPARES_BAD)/moved.def moved spare_g01_dfrtp_2_0
+	! $(CHECK_SPARES) $(SPARES_BAD)/moved.def > $(SPARES_BAD)/moved.log 2>&1
+	grep -E '^FAIL spare_g01_dfrtp_2_0 is at .*, listed at ' $(SPARES_BAD)/moved.log
+	$(DEF_FAULT) $(SPARES_DEF) $(SPARES_BAD)/resized.def resized spare_g02_nand2_4_0 sky130_fd_sc_hd__nand2_2
+	! $(CHECK_SPARES) $(SPARES_BAD)/resized.def > $(SPARES_BAD)/resized.log 2>&1
+	grep -x 'FAIL spare_g02_nand2_4_0 is sky130_fd_sc_hd__nand2_2, listed as sky130_fd_sc_hd__nand2_4' $(SPARES_BAD)/resized.log
+	$(DEF_FAULT) $(SPARES_DEF) $(SPARES_BAD)/scan.def resized spare_g03_dfrtp_2_1 sky130_fd_sc_hd__sdfrtp_1
+	! $(CHECK_SPARES) $(SPARES_BAD)/scan.def > $(SPARES_BAD)/scan.log 2>&1
+	grep -x 'FAIL spare_g03_dfrtp_2_1 became a scan flop (sky130_fd_sc_hd__sdfrtp_1), listed as sky130_fd_sc_hd__dfrtp_2' $(SPARES_BAD)/scan.log
+	$(DEF_FAULT) $(SPARES_DEF) $(SPARES_BAD)/untied.def disconnected spare_g04_mux2_2_0 S
+	! $(CHECK_SPARES) $(SPARES_BAD)/untied.def > $(SPARES_BAD)/untied.log 2>&1
+	grep -x 'FAIL spare_g04_mux2_2_0/S is on no net, not on spare_g04_lo' $(SPARES_BAD)/untied.log
+	$(DEF_FAULT) $(SPARES_DEF) $(SPARES_BAD)/output.def connected spare_g05_inv_4_0 Y
+	! $(CHECK_SPARES) $(SPARES_BAD)/output.def > $(SPARES_BAD)/output.log 2>&1
+	grep -E '^FAIL spare_g05_inv_4_0/Y drives net .*, which also holds ' $(SPARES_BAD)/output.log
+	$(DEF_FAULT) $(SPARES_DEF) $(SPARES_BAD)/tie_net.def extra-pin spare_g06_lo
+	! $(CHECK_SPARES) $(SPARES_BAD)/tie_net.def > $(SPARES_BAD)/tie_net.log 2>&1
+	grep -E '^FAIL net spare_g06_lo carries .*, outside group g06$$' $(SPARES_BAD)/tie_net.log
+	rm -f $(SPARES_BAD)/*.def
+	@echo "check-spares-bad: the check failed on all seven copies, as it must"
+
+# a copy of the placed DEF with one logic flop's clock pin off its net: the
+# check must still fail, and on that pin
+PLACED_BAD ?= build/placed-bad-$(REVISION)
+
+.PHONY: check-placed-bad
+check-placed-bad: scripts/check_placed.tcl tests/faults/def_faults.py
+	$(call layout_read,$(CHECK_DEF))
+	@test -f $(PLACED_SPARES) || { echo "$@: FAIL (no $(PLACED_SPARES))"; exit 1; }
+	rm -rf $(PLACED_BAD)
+	mkdir -p $(PLACED_BAD)
+	awk '$$1 == "-" && $$3 ~ /__sdf/ && $$2 ~ /^[A-Za-z0-9_.$$]+$$/ { print $$2; exit }' $(CHECK_DEF) > $(PLACED_BAD)/flop.txt
+	test -s $(PLACED_BAD)/flop.txt
+	$(DEF_FAULT) $(CHECK_DEF) $(PLACED_BAD)/unclocked.def disconnected $$(cat $(PLACED_BAD)/flop.txt) CLK
+	! $(OPENROAD_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_placed_bad LAYOUT_DEF=$(abspath $(PLACED_BAD))/unclocked.def FLOW_SCAN_FREE=0 \
+	  SPARE_LIST=$(abspath $(PLACED_SPARES)) \
+	  CHECK_SDC="$(abspath $(PLACED_SDC))" > $(PLACED_BAD)/check_placed.log 2>&1
+	grep -F 'unclocked register/latch pin' $(PLACED_BAD)/check_placed.log | grep -F ": $$(cat $(PLACED_BAD)/flop.txt)/CLK"
+	grep -x 'check_placed: FAIL (constraints)' $(PLACED_BAD)/check_placed.log
+	rm -f $(PLACED_BAD)/unclocked.def
+	@echo "check-placed-bad: the check failed on the unclocked flop, as it must"
 
 # continuous integration: the function checks, the four-state reset check,
 # synthesis, placement with its checks, equivalence of the placed netlist and
@@ -326,20 +535,36 @@ CLOCK_CORNER ?= ss_100C_1v60
 CLOCK_CHECK = openroad -exit -no_init -threads 4 scripts/clock_insertion.tcl
 
 .PHONY: clock-check clock-check-bad
-clock-check: $(CLOCK_DEF) scripts/clock_insertion.tcl
+clock-check: scripts/clock_insertion.tcl
+	$(call layout_read,$(CLOCK_DEF))
 	LAYOUT_DEF=$(abspath $(CLOCK_DEF)) LAYOUT_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(CLOCK_CORNER) \
 	  KIT_DIR=$(abspath $(KIT_DIR)) $(CLOCK_CHECK)
 
 # every clock buffer at its smallest size: the check must fail
-clock-check-bad: $(CLOCK_DEF) scripts/clock_insertion.tcl tests/clock_downsize.tcl
+clock-check-bad: scripts/clock_insertion.tcl tests/clock_downsize.tcl
+	$(call layout_read,$(CLOCK_DEF))
 	LAYOUT_DEF=$(abspath $(CLOCK_DEF)) BAD_DEF=$(abspath $(LAYOUT_DIR)/clock_bad.def) KIT_DIR=$(abspath $(KIT_DIR)) \
 	  openroad -exit -no_init -threads 4 tests/clock_downsize.tcl
 	! LAYOUT_DEF=$(abspath $(LAYOUT_DIR)/clock_bad.def) KIT_DIR=$(abspath $(KIT_DIR)) $(CLOCK_CHECK)
 
+# the path from clk to one sink, stage by stage, on extracted wires: the
+# latest sink, or the latest of the pins that CLOCK_SINK names. Without
+# CLOCK_SPEF the sign-off extraction at CLOCK_CORNER is read. The DEF is
+# no prerequisite, so that the target never starts the layout.
+CLOCK_SINK ?=
+CLOCK_PATH_SPEF = $(or $(CLOCK_SPEF),build/signoff/santee_pcd-$(REVISION)/parasitics/$(CLOCK_CORNER).spef)
+
+.PHONY: clock-path
+clock-path: scripts/clock_path.tcl
+	$(call layout_read,$(CLOCK_DEF))
+	LAYOUT_DEF=$(abspath $(CLOCK_DEF)) LAYOUT_SPEF=$(abspath $(CLOCK_PATH_SPEF)) CLOCK_CORNER=$(CLOCK_CORNER) \
+	  CLOCK_SINK='$(CLOCK_SINK)' KIT_DIR=$(abspath $(KIT_DIR)) openroad -exit -no_init -threads 4 scripts/clock_path.tcl
+
 # revision B keeps the west, east and south pins of revision A and moves the
 # north pins together with the edge
 .PHONY: compare-pins
-compare-pins: build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def scripts/compare_pins.py
+compare-pins: scripts/compare_pins.py
+	$(call layout_read,build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def)
 	python3 scripts/compare_pins.py build/layout-a/santee_pcd.final.def build/layout-b/santee_pcd.final.def
 
 # hand-off views of both revisions, read back, and the read-back check shown
@@ -372,9 +597,12 @@ signoff:
 	for check in xcheck xcheck-bad units lookahead lookahead-bad latency latency-bad scan-faults clock-check-bad; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-floorplan REVISION=a CHECK_DEF=build/layout-a/santee_pcd.final.def || status=1; \
 	$(MAKE) check-floorplan REVISION=b CHECK_DEF=build/layout-b/santee_pcd.final.def || status=1; \
-	$(MAKE) check-chains scan-flush SCAN_NETLIST=$(call FINAL_NETLIST,a) SCAN_DIR=build/scan-a || status=1; \
+	for revision in a b; do $(MAKE) check-spares REVISION=$$revision SPARES_LIST=build/layout-$$revision/spares.txt || status=1; done; \
+	$(MAKE) check-spares-bad REVISION=a || status=1; \
+	$(MAKE) check-chains scan-flush SCAN_NETLIST=$(call FINAL_NETLIST,a) SCAN_DIR=build/scan-a \
+	  SCAN_SPARES=build/layout-a/spares.txt || status=1; \
 	$(MAKE) check-chains scan-flush SCAN_NETLIST=$(call FINAL_NETLIST,b) SCAN_CHAINS=build/layout-a/scan_chains.txt \
-	  SCAN_DIR=build/scan-b || status=1; \
+	  SCAN_DIR=build/scan-b SCAN_SPARES=build/layout-b/spares.txt || status=1; \
 	for revision in a b; do for corner in $(CORNERS_ALL); do \
 	  $(MAKE) clock-check REVISION=$$revision CLOCK_CORNER=$$corner \
 	    CLOCK_SPEF=$(abspath build)/signoff/santee_pcd-$$revision/parasitics/$$corner.spef || status=1; \

@@ -89,7 +89,13 @@ endif
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# spare cells
+# Thirty-six groups go in as fixed cells ahead of detailed placement, each on
+# two rows. The mix and the spacing are derived in the specification.
+export SPARE_LOWER_ROW = dfrtp_2 dfrtp_2 sdlclkp_2 diode_2 conb_1 diode_2
+export SPARE_UPPER_ROW = inv_4 inv_4 buf_4 clkbuf_4 nand2_4 nor2_4 a22oi_2 o21ai_2 mux2_2 xor2_2
 
 # Chains are stitched once, by revision A's locations. Revision B places the
 # frozen stitched netlist and keeps its chain order.

@@ -10,6 +10,8 @@ INVERTER = re.compile(r"__(inv|clkinv|bufinv)\w*_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 LOCKUP = re.compile(r"__dlxtn_\d+$")
 SCAN_FLOP = re.compile(r"__s(e)?df\w*_\d+$")
+FLOP = re.compile(r"__(se|s)?e?df\w*_\d+$")
+SPARES_HEADER = "group instance cell x_um y_um orient planned_x_um planned_y_um".split()
 OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO"}
 
 
@@ -112,15 +114,38 @@ def read_chain_file(path):
     return chains
 
 
+def read_spares(path, errors):
+    """Instances of the spares list, which may stay out of the chains."""
+    spares = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        errors.append(f"cannot read the spares list {path}: {error.strerror}")
+        return spares
+    if not lines or lines[0].split() != SPARES_HEADER:
+        errors.append(f"{path} has no header line")
+        return spares
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != 8 or not fields[0].isdigit() or not fields[1].startswith("spare_"):
+            errors.append(f"{path} line {number} not understood: {line.strip()}")
+            continue
+        spares.add(fields[1])
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser(description="check the scan chains of a stitched netlist")
     parser.add_argument("netlist")
     parser.add_argument("--chains", help="chain file that the order must match")
+    parser.add_argument("--spares", help="spares list, whose instances may stay out of the chains")
     arguments = parser.parse_args()
 
     netlist = Netlist(arguments.netlist)
     errors = []
-    flops = sorted(name for name, (cell, pins) in netlist.cells.items() if SCAN_FLOP.search(cell))
+    spares = read_spares(arguments.spares, errors) if arguments.spares else set()
+    flops = sorted(name for name, (cell, pins) in netlist.cells.items() if FLOP.search(cell) and name not in spares)
+    spare_flops = sorted(name for name, (cell, pins) in netlist.cells.items() if FLOP.search(cell) and name in spares)
 
     # clock domains
     domain = {}
@@ -144,7 +169,7 @@ def main():
 
     # scan enable
     for name, (cell, pins) in netlist.cells.items():
-        if "SCE" in pins and netlist.source(pins["SCE"]) != ("scan_en", False):
+        if "SCE" in pins and name not in spares and netlist.source(pins["SCE"]) != ("scan_en", False):
             errors.append(f"{name}: SCE does not follow scan_en")
 
     # chains
@@ -182,6 +207,8 @@ def main():
     missing = set(flops) - visited
     if missing:
         errors.append(f"{len(missing)} flops in no chain, among them {sorted(missing)[0]}")
+    for name in sorted(visited & spares):
+        errors.append(f"spare {name} is in a chain")
 
     # lengths
     lengths = [sum(1 for name in chain if SCAN_FLOP.search(netlist.cell(name))) for chain in chains]
@@ -227,6 +254,9 @@ def main():
     for index, chain in enumerate(chains):
         latches = [name for name in chain if LOCKUP.search(netlist.cell(name))]
         print(f"chain {index}: {lengths[index]} flops" + (f", lockup {' '.join(latches)}" if latches else ""))
+    if arguments.spares:
+        present = sum(1 for name in spares if name in netlist.cells)
+        print(f"spares: {len(spares)} listed, {present} in the netlist, {len(spare_flops)} of them flops out of the chains")
     for error in errors:
         print(f"error: {error}")
     print(f"chains: {len(flops)} flops, {len(errors)} errors")

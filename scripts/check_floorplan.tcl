@@ -232,13 +232,66 @@ foreach row [$block getRows] {
   }
 }
 
+# spares from the insertion's list
+if { ![info exists ::env(SPARE_LIST)] || [catch { open $::env(SPARE_LIST) } handle] } {
+  fail spares "no spare list"
+  set handle {}
+}
+set spares [dict create]
+if { $handle ne {} } {
+  gets $handle header
+  if { [lrange $header 0 1] ne {group instance} } {
+    fail spares "the spare list has no header"
+  }
+  while { [gets $handle line] >= 0 } {
+    set fields [regexp -all -inline {\S+} $line]
+    if { [llength $fields] != 8 || ![string is digit -strict [lindex $fields 0]] } {
+      fail spares "spare list line not understood: $line"
+      continue
+    }
+    dict set spares [lindex $fields 1] [format "spare_g%02d_lo" [scan [lindex $fields 0] %d]]
+  }
+  close $handle
+}
+
 # scan: every flop is a scan flop
+# A plain flop passes only as a listed spare whose every input is on its
+# group's tie net, driven by the group's tie.
 set plain 0
+set held 0
 foreach inst [$block getInsts] {
-  if { [regexp {__e?df} [[$inst getMaster] getName]] } {
+  if { ![regexp {__e?df} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set tied 0
+  if { [dict exists $spares [$inst getName]] } {
+    set tie_name [dict get $spares [$inst getName]]
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isInputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getName] ne $tie_name } {
+        set tied 0
+        continue
+      }
+      set driver [[$net getBlock] findInst [string map {_lo _tie} $tie_name]]
+      if { $driver eq "NULL" || [[$driver findITerm LO] getNet] ne $net } {
+        set tied 0
+      }
+    }
+  }
+  if { $tied } {
+    incr held
+  } else {
     incr plain
+    if { $plain <= 10 } {
+      puts "  plain flop [$inst getName] ([[$inst getMaster] getName])"
+    }
   }
 }
+puts "scan: $held tied spare flops outside the chains"
 if { $plain > 0 } {
   fail scan "$plain flops have no scan input"
 }

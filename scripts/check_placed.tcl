@@ -23,7 +23,96 @@ proc fail { check message } {
 foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
-if { ![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks] } {
+
+# spare pins held by their tie
+# The timer reports the tied clock and data pins of the spare flops and clock
+# gates. Such a pin is left out only when its instance is in SPARE_LIST and
+# the pin is on its group's tie net, driven by the group's tie.
+set tie_nets [dict create]
+if { [info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne "" } {
+  if { [catch { open $::env(SPARE_LIST) } handle] } {
+    fail spares "cannot read $::env(SPARE_LIST)"
+  } else {
+    set number 0
+    while { [gets $handle line] >= 0 } {
+      incr number
+      set fields [regexp -all -inline {\S+} $line]
+      if { $number == 1 } {
+        if { [lrange $fields 0 1] ne {group instance} } {
+          fail spares "line 1 of $::env(SPARE_LIST) is no header"
+        }
+        continue
+      }
+      if { [llength $fields] != 8 || ![string is digit -strict [lindex $fields 0]] } {
+        fail spares "line $number of $::env(SPARE_LIST) not understood: $line"
+        continue
+      }
+      set group [scan [lindex $fields 0] %d]
+      set tie [$block findInst [format "spare_g%02d_tie" $group]]
+      set net_name [format "spare_g%02d_lo" $group]
+      set net NULL
+      if { $tie ne "NULL" && [$tie findITerm LO] ne "NULL" } {
+        set net [[$tie findITerm LO] getNet]
+      }
+      if { $net ne "NULL" && [$net getName] eq $net_name } {
+        dict set tie_nets [lindex $fields 1] $net_name
+      }
+    }
+    close $handle
+  }
+}
+
+proc held_by_tie { pin_name } {
+  upvar block block tie_nets tie_nets
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
+  if { $slash < 0 || ![dict exists $tie_nets $inst_name] } {
+    return 0
+  }
+  set iterm [[$block findInst $inst_name] findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+  return [expr { $iterm ne "NULL" && [$iterm getNet] ne "NULL"
+    && [[$iterm getNet] getName] eq [dict get $tie_nets $inst_name] }]
+}
+
+sta::redirect_string_begin
+set status [catch { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks } clean]
+set report [sta::redirect_string_end]
+if { $status } {
+  error $clean
+}
+set held 0
+set kept {}
+set headings {}
+foreach line [split $report "\n"] {
+  if { [regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count heading] } {
+    lappend headings [list $heading $count]
+    set listed($heading) 0
+  } elseif { [llength $headings] > 0 && [regexp {^  (\S+)$} $line -> item] } {
+    incr listed($heading)
+    if { [regexp {^(unclocked register/latch pin|unconstrained endpoint)} $heading] && [held_by_tie $item] } {
+      incr held
+    } else {
+      lappend kept "$heading: $item"
+    }
+  } elseif { [string trim $line] ne "" } {
+    lappend kept "unread report line: $line"
+  }
+}
+
+# Every heading must list its pins, and a heading of pins exactly as many as
+# it counts, so that nothing reported goes unread.
+foreach entry $headings {
+  lassign $entry heading count
+  if { $listed($heading) == 0 || ([regexp {^(unclocked register/latch pin|unconstrained endpoint)} $heading]
+      && $listed($heading) != $count) } {
+    lappend kept "$heading: $count reported, $listed($heading) listed"
+  }
+}
+puts "constraints: $held pins of listed spares held by their tie left out"
+foreach item $kept {
+  puts "  $item"
+}
+if { [llength $kept] > 0 || (!$clean && $held == 0) } {
   fail constraints "the timer reports unclocked registers, unconstrained endpoints, loops or bad generated clocks"
 }
 

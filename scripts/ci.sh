@@ -40,7 +40,10 @@ step unit_benches make units
 step synthesis make synth
 step placement make place
 step floorplan_targets make check-floorplan
+step floorplan_bad make check-floorplan-bad
 step placed_design make check-placed
+step placed_design_bad make check-placed-bad
+step placed_spares make check-spares SPARES_DEF=build/layout-a/santee_pcd.place.def
 step scan_chains make check-chains
 step scan_flush make scan-flush
 step equivalence make equivalence NETLIST=build/layout-a/santee_pcd.place.v EQ_SCAN=1

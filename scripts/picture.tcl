@@ -9,8 +9,14 @@ read_def $::env(LAYOUT_DEF)
 # placement density map beside the macros, without wires and supply grid.
 # A routed one shows its signal and clock wiring by layer, without the supply
 # grid, the metal fill and the filler cells.
+# The routed picture covers exactly the die, so that the spare groups can be
+# framed on it afterwards.
 if { [info exists ::env(PICTURE_ROUTED)] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
   save_image -width 800 \
+    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     -display_option {Layers/* true} \
     -display_option {Nets/* true} \
     -display_option {Nets/Power false} \

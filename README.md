@@ -135,6 +135,7 @@ with OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A kit in
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan and placement of revision A into `build/layout-a/` (`REVISION=b` for revision B) |
 | `make gds` | clock tree, routing, fill and GDS of revision A (`REVISION=b` for revision B) |
+| `make layout-stamps` | the stamp of each stage recomputed from the checkout's files and compared with `build/layout-a/stamps/` without writing (`REVISION=b` for revision B), which every target that only reads a layout runs first, and `make layout-stamps-bad`, whose check must fail on a copy with a changed stamp, a missing stamp and a changed input |
 | `make check-floorplan check-placed check-chains scan-flush clock-check units xcheck latency` | the project's own checks |
 | `make lookahead` | proof by induction, on the sweep and the grower, that the look-ahead queue holds at most 7 labels and that a decided bin always has its previous labels (SymbiYosys with Z3), and `make lookahead-bad`, which must not prove a bound of 6 |
 | `make xcheck-bad` | the four-state reset check on a copy of the RTL with a planted fault, which must fail |
