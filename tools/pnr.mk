@@ -42,7 +42,7 @@ FORCE:
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) constraints/santee_pcd_func.sdc $(LAYOUT_SRAM_VIEWS) \
   flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
   flow/blockages.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_sram.tcl tools/pnr.mk
-PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/config.mk flow/padding.tcl flow/stage_report.tcl \
+PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/config.mk flow/padding.tcl flow/detail_place.tcl flow/spares.tcl flow/stage_report.tcl \
   flow/scan_stitch.tcl
 
 $(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
@@ -179,3 +179,76 @@ ifeq ($(REVISION),b)
 build/layout-a/santee_pcd.scan.v:
 	$(MAKE) place REVISION=a
 endif
+
+# stamp check of a layout folder, which writes nothing
+LAYOUT_STAMPS_LAST ?= gds
+LAYOUT_STAMPS_ARGS = floorplan "$(FLOORPLAN_INPUTS)" place "$(PLACE_INPUTS)" cts "$(CTS_INPUTS)" \
+  grt "$(GRT_INPUTS)" route "$(ROUTE_INPUTS)" finish "$(FINISH_INPUTS)" gds "$(GDS_INPUTS)"
+
+.PHONY: layout-stamps layout-stamps-bad
+layout-stamps:
+	@scripts/layout_stamps.sh $(REVISION) $(STAMPS) $(LAYOUT_STAMPS_LAST) $(LAYOUT_STAMPS_ARGS)
+
+# Targets that only read a layout never name its files as prerequisites,
+# because make would restamp the folder from this checkout and rebuild the
+# layout in place. They call layout_read on the files instead, which fails on
+# a missing file and checks the stamps of each file's folder up to the stage
+# that wrote it. A file under LAYOUT_DIR is taken as REVISION, one under
+# build/layout-<revision> as that revision, and any other is no layout.
+layout_revision = $(if $(filter $(LAYOUT_DIR)/%,$(1)),$(REVISION),$(if $(filter build/layout-%,$(1)),$(firstword $(subst /, ,$(patsubst build/layout-%,%,$(1))))))
+layout_folder = $(if $(filter $(LAYOUT_DIR)/%,$(1)),$(LAYOUT_DIR),$(if $(filter build/layout-%,$(1)),build/layout-$(call layout_revision,$(1))))
+layout_stage = $(or $(if $(filter %.place.def %.place.v %.scan.v %/scan_chains.txt,$(1)),place),$(if $(filter %.final.def %/6_final.v,$(1)),finish),gds)
+layout_checks = $(sort $(foreach file,$(1),$(if $(call layout_folder,$(file)),$(call layout_revision,$(file)):$(call layout_folder,$(file)):$(call layout_stage,$(file)))))
+
+define layout_read
+@for file in $(1); do test -f $$file || { echo "$@: FAIL (no $$file)"; exit 1; }; done
+$(foreach check,$(call layout_checks,$(1)),
++@$(MAKE) --no-print-directory layout-stamps $(join REVISION= LAYOUT_DIR= LAYOUT_STAMPS_LAST=,$(subst :, ,$(check))))
+endef
+
+# A copy of the folder's stamps and of the files that they hash is restamped
+# by the flow's own rule, which must change exactly the stamps that the check
+# finds stale in the folder. The check must then pass on the copy and fail on
+# a changed stamp, a missing stamp and a changed input.
+LAYOUT_STAMPS_BAD = build/stamps-bad
+LAYOUT_STAMPS_INPUTS = $(filter-out $(STAMPS)/%,$(sort $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) \
+  $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(GDS_INPUTS)))
+LAYOUT_STAMPS_COPY = cd $(LAYOUT_STAMPS_BAD) && $(CURDIR)/scripts/layout_stamps.sh $(REVISION) $(STAMPS) gds $(LAYOUT_STAMPS_ARGS)
+LAYOUT_STAMPS_STALE = sed -n 's/^layout_stamps: FAIL \([a-z]*\) .*/\1/p'
+LAYOUT_STAMPS_PLACE_INPUT = $(firstword $(filter-out $(STAMPS)/% $(FLOORPLAN_INPUTS),$(PLACE_INPUTS)))
+
+layout-stamps-bad:
+	@test -z "$(filter /% ../%,$(LAYOUT_DIR) $(LAYOUT_STAMPS_INPUTS))" \
+	  || { echo "$@: FAIL (LAYOUT_DIR and the stamps' inputs must lie inside the checkout)"; exit 1; }
+	rm -rf $(LAYOUT_STAMPS_BAD)
+	mkdir -p $(LAYOUT_STAMPS_BAD)/$(STAMPS) $(LAYOUT_STAMPS_BAD)/saved
+	cp --parents $(LAYOUT_STAMPS_INPUTS) $(LAYOUT_STAMPS_BAD)/
+	cp $(STAMPS)/*.sha $(LAYOUT_STAMPS_BAD)/$(STAMPS)/
+	scripts/layout_stamps.sh $(REVISION) $(STAMPS) gds $(LAYOUT_STAMPS_ARGS) > $(LAYOUT_STAMPS_BAD)/folder.log || true
+	cat $(LAYOUT_STAMPS_BAD)/folder.log
+	$(MAKE) --no-print-directory -C $(LAYOUT_STAMPS_BAD) -f $(CURDIR)/tools/pnr.mk REVISION=$(REVISION) \
+	  LAYOUT_DIR=$(LAYOUT_DIR) $(STAMPS)/gds.sha > $(LAYOUT_STAMPS_BAD)/restamp.log
+	cat $(LAYOUT_STAMPS_BAD)/restamp.log
+	test "$$($(LAYOUT_STAMPS_STALE) $(LAYOUT_STAMPS_BAD)/folder.log | sort)" \
+	  = "$$(sed -n 's#^.*/\([a-z]*\)\.sha changed$$#\1#p' $(LAYOUT_STAMPS_BAD)/restamp.log | sort)"
+	$(LAYOUT_STAMPS_COPY)
+	cp $(LAYOUT_STAMPS_BAD)/$(STAMPS)/*.sha $(LAYOUT_STAMPS_BAD)/saved/
+
+	printf '%064d  -\n' 0 > $(LAYOUT_STAMPS_BAD)/$(STAMPS)/route.sha
+	! { $(LAYOUT_STAMPS_COPY); } > $(LAYOUT_STAMPS_BAD)/route.log
+	cat $(LAYOUT_STAMPS_BAD)/route.log
+	test "$$($(LAYOUT_STAMPS_STALE) $(LAYOUT_STAMPS_BAD)/route.log)" = route
+	grep -qxF "layout_stamps: FAIL route ($(STAMPS)/route.sha differs from this checkout's inputs)" $(LAYOUT_STAMPS_BAD)/route.log
+	cp $(LAYOUT_STAMPS_BAD)/saved/*.sha $(LAYOUT_STAMPS_BAD)/$(STAMPS)/
+
+	rm $(LAYOUT_STAMPS_BAD)/$(STAMPS)/gds.sha
+	! { $(LAYOUT_STAMPS_COPY); } > $(LAYOUT_STAMPS_BAD)/missing.log
+	cat $(LAYOUT_STAMPS_BAD)/missing.log
+	grep -qxF "layout_stamps: FAIL gds (no stamp at $(STAMPS)/gds.sha)" $(LAYOUT_STAMPS_BAD)/missing.log
+	cp $(LAYOUT_STAMPS_BAD)/saved/*.sha $(LAYOUT_STAMPS_BAD)/$(STAMPS)/
+
+	echo >> $(LAYOUT_STAMPS_BAD)/$(LAYOUT_STAMPS_PLACE_INPUT)
+	! { $(LAYOUT_STAMPS_COPY); } > $(LAYOUT_STAMPS_BAD)/input.log
+	cat $(LAYOUT_STAMPS_BAD)/input.log
+	test "$$($(LAYOUT_STAMPS_STALE) $(LAYOUT_STAMPS_BAD)/input.log | tr '\n' ' ')" = "place cts grt route finish gds "
+	@echo "layout-stamps-bad: the check failed on the changed stamp, the missing stamp and the changed input, as it must"

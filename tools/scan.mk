@@ -22,19 +22,25 @@ mkdir -p $(1) && printf '%s\n' $(SCAN_MODELS) $(2) $(SCAN_BENCH) > $(1)/files.f 
 	grep '^chain\|^SCAN' $(1)/flush.log && grep -q '^SCAN PASS' $(1)/flush.log
 endef
 
-check-chains: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/check_chains.py
-	python3 scripts/check_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+check-chains: scripts/check_chains.py
+	$(call layout_read,$(SCAN_NETLIST) $(SCAN_CHAINS))
+	python3 scripts/check_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 
-scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) $(SCAN_MODELS)
+scan-flush: $(SCAN_BENCH) $(SCAN_MODELS)
+	$(call layout_read,$(SCAN_NETLIST) $(SCAN_CHAINS))
 	$(call scan_flush,$(SCAN_DIR),$(SCAN_NETLIST))
 
 # moved scan input: both checks must fail on it
-$(SCAN_FAULT): $(SCAN_NETLIST) $(SCAN_CHAINS) tests/faults/scan_moved_scd.py
+# The copy is made again on every call, because the netlist is read through
+# layout_read and is no prerequisite.
+$(SCAN_FAULT): tests/faults/scan_moved_scd.py FORCE
+	$(call layout_read,$(SCAN_NETLIST) $(SCAN_CHAINS))
 	@mkdir -p $(@D)
 	python3 tests/faults/scan_moved_scd.py $(SCAN_NETLIST) $(SCAN_CHAINS) $@
 
 scan-faults: $(SCAN_FAULT) $(SCAN_BENCH) $(SCAN_MODELS)
-	! python3 scripts/check_chains.py $(SCAN_FAULT) --chains $(SCAN_CHAINS) > $(SCAN_DIR)/fault/chains.log
+	! python3 scripts/check_chains.py $(SCAN_FAULT) --chains $(SCAN_CHAINS) $(if $(SCAN_SPARES),--spares $(SCAN_SPARES)) \
+	  > $(SCAN_DIR)/fault/chains.log
 	grep '^error' $(SCAN_DIR)/fault/chains.log
 	! { $(call scan_flush,$(SCAN_DIR)/fault,$(SCAN_FAULT)); }
 	grep -q '^SCAN FAIL' $(SCAN_DIR)/fault/flush.log

@@ -66,7 +66,10 @@ NETLIST ?= $(SYNTH_DIR)/santee_pcd.v
 EQ_DIR := $(SYNTH_DIR)/eq
 EQ_SCAN ?= 0
 
-equivalence: $(NETLIST) $(SRAM_LIB)
+# A netlist from a layout folder is read through layout_read, and only the
+# others are prerequisites.
+equivalence: $(filter-out build/layout-%,$(NETLIST)) $(SRAM_LIB)
+	$(call layout_read,$(NETLIST))
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)
 	gatesyn ref --top santee_pcd --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
@@ -105,7 +108,8 @@ EQ_NETLISTS_NAME ?= eq_netlists
 EQ_NETLISTS_DIR = $(SYNTH_DIR)/$(EQ_NETLISTS_NAME)
 
 .PHONY: equivalence-netlists
-equivalence-netlists: $(REF_NETLIST) $(NETLIST) $(SRAM_LIB)
+equivalence-netlists: $(filter-out build/layout-%,$(REF_NETLIST) $(NETLIST)) $(SRAM_LIB)
+	$(call layout_read,$(REF_NETLIST) $(NETLIST))
 	rm -rf $(EQ_NETLISTS_DIR)
 	mkdir -p $(EQ_NETLISTS_DIR)
 	cp $(REF_NETLIST) $(EQ_NETLISTS_DIR)/ref.v
@@ -136,7 +140,8 @@ ROUTE_EQ_BAD = $(SYNTH_DIR)/eq_route_bad.v
 equivalence-route:
 	$(MAKE) equivalence-netlists REF_NETLIST=$(ROUTE_EQ_REF) NETLIST=$(ROUTE_EQ_NETLIST) EQ_NETLISTS_NAME=eq_route_a
 
-equivalence-route-bad: $(ROUTE_EQ_NETLIST)
+equivalence-route-bad:
+	$(call layout_read,$(ROUTE_EQ_REF) $(ROUTE_EQ_NETLIST))
 	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(ROUTE_EQ_NETLIST) > $(ROUTE_EQ_BAD)
 	! cmp -s $(ROUTE_EQ_NETLIST) $(ROUTE_EQ_BAD)
 	! $(MAKE) equivalence-netlists REF_NETLIST=$(ROUTE_EQ_REF) NETLIST=$(ROUTE_EQ_BAD) EQ_NETLISTS_NAME=eq_route_bad > $(SYNTH_DIR)/eq_route_bad.log 2>&1

@@ -47,9 +47,11 @@ define views_stamp
 endef
 
 $(VIEWS_STAMPS)/layout.sha: FORCE
+	$(call layout_read,$(VIEWS_DEF))
 	$(call views_stamp,$(VIEWS_DEF),(the routed layout; set LAYOUT_DIR))
 
 $(VIEWS_STAMPS)/gds.sha: FORCE
+	$(call layout_read,$(VIEWS_GDS))
 	$(call views_stamp,$(VIEWS_GDS),(make gds, or set LAYOUT_DIR))
 
 $(VIEWS_STAMPS)/spef.sha: FORCE
@@ -112,6 +114,7 @@ mkdir -p $(dir $(3)) && $(VIEWS_ENV) VIEWS_LEF=$(abspath $(1)) VIEWS_LIBS="$(abs
 endef
 
 views-check:
+	$(call layout_read,$(VIEWS_DEF))
 	@$(call views_check,$(VIEWS_LEF),$(VIEWS_LIBS),$(VIEWS_LOGS)/check.log)
 
 # copies with the scan_en pin taken out of the abstract, then out of the slow
@@ -121,6 +124,7 @@ VIEWS_BAD = $(VIEWS_DIR)/bad
 VIEWS_BAD_LIB = $(VIEWS_BAD)/santee_pcd_$(firstword $(VIEWS_CORNERS)).lib
 
 views-check-bad: $(VIEWS_FILES) scripts/check_views.tcl
+	$(call layout_read,$(VIEWS_DEF))
 	@mkdir -p $(VIEWS_BAD)
 	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(VIEWS_LEF) > $(VIEWS_BAD)/santee_pcd.lef
 	! cmp -s $(VIEWS_LEF) $(VIEWS_BAD)/santee_pcd.lef
@@ -143,5 +147,6 @@ PIN_TABLE_DEF_A ?= build/layout-a/santee_pcd.final.def
 PIN_TABLE_DEF_B ?= build/layout-b/santee_pcd.final.def
 
 pin-table: scripts/pin_table.py
+	$(call layout_read,$(PIN_TABLE_DEF_A) $(PIN_TABLE_DEF_B))
 	python3 scripts/pin_table.py $(PIN_TABLE_DEF_A) --revision a --output doc/pins-a.csv
 	python3 scripts/pin_table.py $(PIN_TABLE_DEF_B) --revision b --output doc/pins-b.csv
