@@ -9,7 +9,12 @@ written for the bench, 19 to 23 from a review of the first full pass,
 release 1.0.1, 38 to 44 from a review of release 1.0.2, and 45 to 47 from a
 review of the memory clock gating of release 1.1, which worked cases of read
 capture, forwarding, the sweep, reset, scan and the insertion cap through the
-plan and the RTL. Bench runs are named by their ``+test`` argument.
+plan and the RTL. Findings 48 to 50 come from a review of release 1.1, and 51
+to 56 from a review of the spare cells, which worked through the plan and the
+first layouts with spares a fix beside the binner's forwarding, a fix at the
+east outputs, a fix in the ``ring_clk`` domain, scan shift and the flush, the
+clock tree and the insertion cap, and revision B's proofs against revision A.
+Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +458,92 @@ plan and the RTL. Bench runs are named by their ``+test`` argument.
        60 fF. The clock script measures every SRAM clock pin on the final
        layouts at each corner.
      - ``make clock-check`` at every corner on both revisions
+   * - 48
+     - In run F4 a picture target started from another checkout, with its
+       layout folder set to F4's build, rewrote F4's stage stamps, and
+       revision B's floorplan and chain checks then failed on the rebuild
+       that followed (run G5 repeated them).
+     - serious
+     - Targets that only read a layout (pictures, reports, power groups,
+       density windows, the clock scripts, the views' read-back and the
+       checks of chains, pins and equivalence) name no layout file as a
+       prerequisite. They read the final files and first recompute every
+       stage's stamp from the checkout, failing when the folder's stamps
+       differ.
+     - ``make layout-stamps-bad``: a changed, a missing and a stale stamp
+       each fail the check
+   * - 49
+     - The current-density check scaled the tt currents to ff by 1.06, a
+       ratio measured in release 1.0, although release 1.1 moved most of the
+       clock power (memory ports gated, tree resized).
+     - minor
+     - The ratio is measured again on the layouts of each release by the
+       sign-off command's power check at tt and ff, and the larger of the two
+       revisions' ratios is used.
+     - ``make current-scale`` on both revisions, then
+       ``make current-density-all``
+   * - 50
+     - Revision A's latest clock sink in run F4 is an SRAM clock pin at
+       3.174 ns at ss, 0.33 ns under the 3.5 ns cap, where release 1.0.2 had
+       2.867 ns, and no figure said where the 0.3 ns came from.
+     - moderate
+     - The path is traced stage by stage (trunk, balance delay, tap, tree,
+       memory port gate, wire). Most of the rise comes from the balance step's
+       target rising with a deeper tree under the latest tap, and from the SRAM
+       tap's delay cell landing past that target after routing, not from the
+       gate's placement. The cap is measured on every layout with the spares.
+     - ``make clock-path`` and ``make clock-check`` at every corner on both
+       revisions
+   * - 51
+     - Revision B's west side pins reach past the spine into the strip beside
+       the north macros: on the first layout with spares the top pins' input
+       buffers stood 506 um from every group, over the 400 um reach.
+     - serious
+     - The west and east columns' middle groups stand a quarter of the side
+       pin span in from its ends, in both revisions, so the names and the
+       count stay equal.
+     - ``make check-spares`` on both final layouts (``make signoff``) and on
+       revision A's placed layout (CI)
+   * - 52
+     - The floorplan check counted the 72 spare flops as flops without a scan
+       input and failed every layout with spares.
+     - serious
+     - A plain flop passes only when it is in the insertion's list and every
+       input is on its group's tie net, driven by the group's tie.
+     - ``make check-floorplan`` (CI, ``make signoff``) and
+       ``make check-floorplan-bad``: a spare flop cut from its tie and a list
+       without one flop both fail
+   * - 53
+     - The reach took both legs of a fix's wire as driven by a spare, but the
+       leg into the group is driven by the net's own cell, and a ``nor3_1``
+       180 um from its group gives a 1.77 ns transition at ss.
+     - moderate
+     - The plan states each driver's reach (200 um for ``nand2_1``, 100 um
+       for ``nor2_1``), and a fix on such a net takes its signal from a
+       stronger point of the cone or a nearer group.
+     - the sign-off command's ``electrical`` check on every fix, the trial's
+       included
+   * - 54
+     - The slack figures behind the reach were taken with ideal clocks.
+     - minor
+     - They are taken again with propagated clocks and the sign-off
+       extraction: lower quartile 3.20 ns, median 6.45 ns.
+     - ``make spare-plan``
+   * - 55
+     - No rule said which leaf a spare flop's clock may come from, and some
+       leaves near the groups have no transition margin or arrive outside the
+       port registers' band. The plan also placed the ``ring_clk`` tree in the
+       south channel, where most of its registers are not.
+     - minor
+     - The integration notes state the rule (same clock, tt transition under
+       150 ps after the change, the port band for a port register), and the
+       specification places the ``ring_clk`` registers.
+     - the trial's sign-off ``clocks`` and ``electrical`` checks, and
+       ``make clock-check`` on its layout
+   * - 56
+     - A fix that adds a path from a ``ring_clk`` register into a ``clk``
+       register misses hold in the shift mode, as the existing 68 do.
+     - minor
+     - The fix adds its capture pin to the shift constraints' list of those
+       endpoints, with its reason, and ATPG masks it.
+     - the fix's own sign-off ``slack`` in the shift mode

@@ -106,12 +106,14 @@ SkyWater's public documentation states no temperature derating for these
 limits.
 
 The currents of the analysis are those of the tt power. The sign-off
-command's power check at the other corners gave the logic 27.7 mW at
-ss_100C_1v60 and 39.0 mW at ff_n40C_1v95, against 34.1 mW at tt, on
-revision A of release 1.0 (28.0, 39.4 and 34.4 mW on revision B), while the
-SRAMs keep their typical figure at every corner. The logic's current is
-highest at ff, 1.056 times that at tt on both revisions, so every current,
-the SRAMs' included, is scaled by 1.06. Taking the ff current together with
+command's power check at the other corners (``make current-scale``) gave the
+logic 23.0 mW at ss_100C_1v60 and 32.3 mW at ff_n40C_1v95, against 28.2 mW at
+tt, on revision A of release 1.2 (23.6, 33.0 and 28.9 mW on revision B),
+while the SRAMs keep their typical figure of 51.7 mW at every corner. The
+logic's current is highest at ff, 1.0564 times that at tt on revision A and
+1.0554 times on revision B, so every current, the SRAMs' included, is scaled
+by 1.057. Release 1.0 had measured 1.056, and release 1.1's layouts (run F4)
+gave 1.0565 and 1.0572. Taking the ff current together with
 the 100 C limits is pessimistic, since ff runs at -40 C.
 
 The analysis draws each SRAM's current at one point of its rings, so the
@@ -376,6 +378,56 @@ hold in the shift mode by up to 0.23 ns, so the shift SDC drops their hold
 checks and no others. ATPG must therefore mask every capture from a
 ``ring_clk`` register into a ``clk`` register, which are exactly these 68.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Both revisions carry 36 groups of spare cells in their base layers (*Santee-PCD
+specification*, section "Spare cells"). A late fix may change mcon, met1 to
+met4 and via to via3, and nothing below them: wells, diffusion, implants,
+poly, contacts, li1 and the filler cells stay as they are, and so do met5 and
+the pins. Each group holds two ``inv_4``, ``buf_4``, ``clkbuf_4``, ``nand2_4``,
+``nor2_4``, ``a22oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, two ``dfrtp_2``,
+``sdlclkp_2``, two ``diode_2`` and the tie ``conb_1``. Its instances are named
+``spare_gNN_CELL_I`` (``spare_g12_inv_4_1``), its tie ``spare_gNN_tie``, and
+the tie's net ``spare_gNN_lo``, which holds every input of the group low.
+Groups are numbered from the south-west, west to east along each group row.
+
+The groups' centres, in die coordinates (um), are on nine columns and four
+rows:
+
+==========  ==========================================================
+axis        positions
+==========  ==========================================================
+x, both     210.0, 581.6, 953.1, 1,324.7, 1,696.3, 2,067.8, 2,439.4,
+            2,810.9, 3,182.5
+y, A        106.5, 834.9, 1,227.3, 1,955.4
+y, B        106.5, 786.6, 1,082.4, 1,752.8
+==========  ==========================================================
+
+Every placed spare, with its site and orientation, is listed in the layout's
+``spares.txt``, and ``make check-spares`` prints the groups with their cells,
+sites and ties from a final DEF. Every logic cell lies within 400 um of a group.
+
+A fix is a script on the routed database, as in ``eco/trial.tcl``. It cuts the
+used inputs from the group's tie net and wires them, leaves the placement
+fixed, and routes only the changed nets in metal: an incremental global route
+with the changed nets' wires removed, then detailed routing, without automatic
+antenna diodes. An antenna on a new wire is mended with a spare ``diode_2`` or
+a change of layer. The metal fill is then redone and the GDS written. A spare
+flop's clock comes from a nearby leaf net of the same clock whose transition
+at tt stays under 150 ps with the new pin and wire, and, for a flop at a port,
+whose arrival stays within the port registers' 300 ps band. A flop that a fix
+uses is not in any chain. A net whose driver has drive 0 or 1 reaches only
+100 to 200 um to a group within the transition limit, so such a fix takes its
+signal from a stronger point of the same cone. A fix that adds a path from a
+``ring_clk`` register into a ``clk`` register misses hold in the shift mode
+like the 68 existing ones (see "Scan"): it adds its capture pin to the shift
+constraints' list of those endpoints, with its reason, and ATPG masks it. The fix is judged by its own sign-off configuration,
+whose ``[frozen]`` table starts at the release's final DEF and keeps
+``base_layers``, ``pins`` and ``outline``, and by a comparison of the merged
+li1 of both GDS files. ``make eco-trial`` builds such a fix on revision A; it
+is kept outside ``make signoff``.
+
 Equivalence proofs
 ------------------
 
@@ -408,6 +460,15 @@ run F4), which it covers by random simulation. Those 13 are proved by the first 
 together with the two steps from A placed onwards. ``make
 equivalence-route-bad`` changes one ``and2`` into an ``or2`` in a copy of
 revision A's routed netlist, and the checker must find it.
+
+The spares enter every netlist from A placed onwards, and no netlist is
+filtered for them, so every functional cell stays in each proof. Their
+outputs are open, so they lie in no compared cone: the proofs neither need
+nor check them, and a missing or moved spare is found by the spare check
+alone. The stitched netlist that revision B starts from has no spares, and
+revision B creates the same ones by name. The sign-off command's ``frozen``
+check of revision B matches registers by name, spare flops included, and
+``equiv`` compares B's final netlist with A's, both with their spares.
 
 A netlist of either revision therefore serves both in chip-level simulation.
 

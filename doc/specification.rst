@@ -506,6 +506,110 @@ after scan stitching, with its chain order. Stitching again by revision B's
 locations would change the netlist. Revision B is a second set of floorplan
 settings on the same scripts, and revision A stays buildable.
 
+Spare cells
+-----------
+
+Both revisions carry spare cells in their base layers, so that a late fix
+changes only mcon, met1 to met4 and their vias. They are placed in 36 groups
+as fixed cells after scan stitching and before detailed placement, by
+``flow/spares.tcl``, which finds the macros and rows by query. Revision B
+creates the same groups under the same names, placed for its own outline.
+
+Each group holds 16 cells on two adjacent rows. The mix follows the functions
+that the netlist uses most and what a late fix needs. In revision A's routed
+netlist of release 1.1 (run F4), scan flops (8,899), inverters (5,802),
+buffers (4,992), AND-OR and AND-OR-invert gates (``a22o``, ``a221oi``,
+``a22oi``: 7,564), two-input NAND and NOR (3,906), clock gates (2,273),
+OR-AND-invert gates (``o21ai``, ``o22ai``: 1,195) and XOR or XNOR (877)
+lead the list.
+
+=============  =====  ===========  =========================================
+cell           count  width (um)   use in a fix
+=============  =====  ===========  =========================================
+``inv_4``      2      2.30         inversion, or a pair spliced into a net
+``buf_4``      1      2.76         a long wire or an extra load
+``clkbuf_4``   1      2.76         a clock branch
+``nand2_4``    1      4.14         AND and OR terms
+``nor2_4``     1      4.14         AND and OR terms
+``a22oi_2``    1      4.60         a select between two terms
+``o21ai_2``    1      3.22         a qualified term
+``mux2_2``     1      4.14         a bypass or a default value
+``xor2_2``     1      5.98         a parity or a polarity
+``dfrtp_2``    2      9.66         a register with asynchronous reset
+``sdlclkp_2``  1      7.36         a gated clock, with its test enable
+``diode_2``    2      0.92         the fix's antennas
+``conb_1``     1      1.38         the tie of the group
+=============  =====  ===========  =========================================
+
+The simple gates, the buffers and the inverters have drive 4, the complex
+gates, the flops and the clock gate drive 2. The tie's ``LO`` output holds
+every input of the group, the flops' clock, data and reset included, and
+every output is open. A fix cuts the tie from the inputs that it uses and
+wires them, so no input ever floats and the base layers stay as they are.
+The spare gates, the tie and its net are ``dont_touch``. The spare flops are
+not, because a ``dont_touch`` flop stops the tree builder. Since their clock
+is tied, no timing repair or tree step touches them.
+
+The spacing follows from the wire that a fix can add. On revision A's routed
+layout at ss with the sign-off extraction, propagated clocks and 5% OCV (run
+F4), the setup slack of ``func`` mode is 1.547 ns at worst (sign-off), and
+3.20 ns at the lower quartile and 6.45 ns at the median of the endpoints. With the platform's average met2 and
+met3 wire (0.53 ohm and 0.18 fF a um), the ss tables give the following for a
+cell driving a wire of length L into a 5 fF load, with a 0.3 ns input
+transition (``make spare-plan`` prints both figures).
+
+===========  ======================  ======================  ======================
+cell         L = 100 um              L = 200 um              L = 400 um
+===========  ======================  ======================  ======================
+``inv_4``    0.23 ns, 0.14 ns slew   0.28 ns, 0.20 ns slew   0.39 ns, 0.33 ns slew
+``buf_4``    0.39 ns, 0.12 ns slew   0.43 ns, 0.19 ns slew   0.52 ns, 0.34 ns slew
+``a22oi_2``  0.63 ns, 0.53 ns slew   0.86 ns, 0.84 ns slew   1.32 ns, 1.45 ns slew
+``nand2_1``  0.43 ns, 0.38 ns slew   0.63 ns, 0.65 ns slew   1.05 ns, 1.19 ns slew
+``nor2_1``   0.66 ns, 0.68 ns slew   1.03 ns, 1.17 ns slew   not usable
+===========  ======================  ======================  ======================
+
+A fix within 400 um of its group adds at most 800 um of wire, 400 um to the
+group and 400 um back. The leg back is driven by a spare: a ``buf_4`` drives
+800 um in 0.75 ns within the 0.75 ns transition limit, an inverter pair takes
+0.39 ns a leg, and a complex gate drives about 170 um itself and hands longer
+wire to the group's buffer. The leg to the group is driven by the net's own
+driver. A driver of drive 2 or more takes 400 um, but two thirds of the
+combinational cells have drive 0 or 1, and such a driver reaches only about
+200 um (``nand2_1``, ``and2_1``) or 100 um (``nor2_1``), and ``nor3_1`` or
+``o21ai_0`` less. A fix on such a net takes its signal from a stronger point
+of the same cone, or uses a group within that distance. A fix of one spare
+gate and the group's buffer at the full reach costs about 1.2 ns, within 40%
+of the lower-quartile slack. The reach is therefore 400 um: every logic cell
+of either clock domain, the interface registers at the west and east pins
+included, must have a group within 400 um (Manhattan distance from the cell's
+centre to the group's outline), and the spare check measures it on every
+layout.
+
+The groups stand on a grid. The columns lie on the three gaps between the
+macros of a row and halfway between them, at half the macro pitch of
+371.55 um, from one pitch west of the first gap to one pitch east of the last:
+nine columns at x = 210 to 3,182.5 um (die coordinates). The rows are one in
+the south channel, one in the north channel, and two in the spine, each a
+quarter of the spine's height in from its edge once the halos are taken off.
+The west and east columns serve the interface registers, which follow the side
+pins (620 to 1,400 um from the core's south edge) rather than the spine, so
+their two middle groups stand a quarter of that span in from its ends. In
+revision B the span reaches past the spine into the strips beside the north
+macros, where spine rows would leave the top pins' buffers 506 um from a group.
+A point of the spine is then at most 168 um in x and 193 um (revision A) or
+145 um (revision B) in y from a group's outline, a point of a macro gap within
+375 um of the group south or north of it, and a cell at the west edge beside
+the side pins within 375 um. This gives 4 x 9 = 36 groups in both revisions.
+No group lies in a macro's halo or in a gap's soft blockage, and each steps
+over the taps of its rows.
+
+The spares take 576 cells and 6,486 um2, 1.08% of revision A's 601,975 um2
+of standard cells and taps in run F4. They raise utilization by 0.10 points
+in revision A and 0.11 points in revision B, against the floorplan check's
+ceilings of 43.5% and 48.5%, and take two rows of about 37 um a group from
+the placer. By the Liberty tables their leakage is 2.8 nW at tt and 4.0 uW at
+ss, 100 C.
+
 Power grid
 ----------
 
@@ -578,7 +682,8 @@ Insertion delay is at most 3.5 ns from the ``clk`` pin, driving cell
 included, to every register and SRAM clock pin, which leaves 0.2 ns over the
 planned segments. The top balances the three slices and the time-tagger on one
 tree, so the cap holds in revision B as well. The same cap holds on
-``ring_clk``, whose tree stays in the south channel.
+``ring_clk``, whose 301 registers sit mostly in the spine, with the rest at
+the ring node in the south channel.
 
 Scan and clock gating
 ---------------------
@@ -590,6 +695,13 @@ ends on a synchronizer's first stage, so no scan output shows a flop that can
 go metastable in functional operation. Reset synchronizers are bypassed by
 ``test_mode``. Scan ports exist in the RTL, with ``scan_out`` tied low until
 stitching.
+
+Full scan covers every functional flop. The spare flops (see "Spare cells")
+stand outside the chains: their clock, data and reset are tied low, so they
+hold 0 and nothing reads them, and a chain through them would need a clock
+from the tree and a scan flop in the base layers. A fix that uses a spare flop
+therefore adds a flop that no chain tests, and the fix's own simulation must
+cover it.
 
 Clocks are gated by ``pcd_clock_gate`` with its test enable from ``scan_en``.
 There is one gate per component-table entry of each beam, one each for the
@@ -643,6 +755,8 @@ crossings. The project's own scripts measure the rest:
   reset
 * the equivalence of revision B's final netlist to revision A's, with
   ``scan_en`` free so that the chains are compared
+* the spare check: every group in its sites with the planned mix, each input
+  on its group's tie, each output open, and every logic cell within the reach
 
 The workload run of the top-level testbench prints ``FIGURE events_per_cycle``,
 the lower of the two beams' ratios of event words accepted to cycles with
