@@ -10,6 +10,7 @@ include tools/sim.mk
 include tools/units.mk
 include tools/views.mk
 include tools/top.mk
+include tools/eco.mk
 
 # trial top: its netlist from the abstract's pins, the routed DEF read back
 # and checked in OpenROAD, and its picture
