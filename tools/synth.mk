@@ -107,13 +107,21 @@ REF_NETLIST ?= build/layout-a/santee_pcd.scan.v
 EQ_NETLISTS_NAME ?= eq_netlists
 EQ_NETLISTS_DIR = $(SYNTH_DIR)/$(EQ_NETLISTS_NAME)
 
+# Diodes have no function, and the router's final netlist leaves them all
+# out while the placed netlist keeps the spare ones, so both copies drop every
+# one-pin diode instance before the comparison.
+EQ_DIODE_LINE = ^ *sky130_fd_sc_hd__diode_2 [^ ]+ \(\.DIODE\([^()]*\)\);$$
+
 .PHONY: equivalence-netlists
 equivalence-netlists: $(filter-out build/layout-%,$(REF_NETLIST) $(NETLIST)) $(SRAM_LIB)
 	$(call layout_read,$(REF_NETLIST) $(NETLIST))
 	rm -rf $(EQ_NETLISTS_DIR)
 	mkdir -p $(EQ_NETLISTS_DIR)
-	cp $(REF_NETLIST) $(EQ_NETLISTS_DIR)/ref.v
-	cp $(NETLIST) $(EQ_NETLISTS_DIR)/net.v
+	grep -v -E "$(EQ_DIODE_LINE)" $(REF_NETLIST) > $(EQ_NETLISTS_DIR)/ref.v
+	grep -v -E "$(EQ_DIODE_LINE)" $(NETLIST) > $(EQ_NETLISTS_DIR)/net.v
+	@if grep -q 'sky130_fd_sc_hd__diode' $(EQ_NETLISTS_DIR)/ref.v $(EQ_NETLISTS_DIR)/net.v; then \
+	  echo "equivalence-netlists: FAIL (a diode instance in a form the filter does not take)"; exit 1; fi
+	@echo "diode instances left out: $$(grep -c -E "$(EQ_DIODE_LINE)" $(REF_NETLIST)) of the reference, $$(grep -c -E "$(EQ_DIODE_LINE)" $(NETLIST)) of the netlist"
 	{ echo "input_paths:"; \
 	  echo "  - ['$(EQ_NETLISTS_NAME)/ref.v']"; \
 	  echo "  - ['$(EQ_NETLISTS_NAME)/net.v']"; \
