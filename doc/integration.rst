@@ -6,8 +6,8 @@ places three of them beside the time-tagger. It is delivered in two outlines
 from one netlist: revision A keeps the full outline, and revision B gives up a
 strip along the north edge. Both have the same pins, views and targets, and
 the chip can take either. Ports, records, registers and resets are defined in
-*Santee-PCD interface*. Figures below come from run F4 of release 1.1, a
-whole ``make signoff`` at commit ``1e12719``, unless another run is named.
+*Santee-PCD interface*. Figures below come from run F5 of release 1.2, a
+whole ``make signoff`` at commit ``3082e82``, unless another run is named.
 
 Outline and pins
 ----------------
@@ -69,14 +69,14 @@ final DEF gives.
 
 The drop below is the sign-off command's, at tt with the workload's power and
 the specification's 4 mW added to each SRAM, from its ir check with these
-feeds in run F4. It is an estimate, because the SRAM power rests on the
+feeds in run F5. It is an estimate, because the SRAM power rests on the
 typical-only view.
 
 =================  ==================  ==================
                    revision A          revision B
 =================  ==================  ==================
-VDD drop           0.54% (9.7 mV)      0.54% (9.6 mV)
-VSS drop           0.48% (8.6 mV)      0.53% (9.5 mV)
+VDD drop           0.54% (9.7 mV)      0.54% (9.7 mV)
+VSS drop           0.47% (8.5 mV)      0.53% (9.6 mV)
 share of the 3%    18%                 18%
 =================  ==================  ==================
 
@@ -121,18 +121,19 @@ met5 crossing nearest that point takes almost all of it. On the layouts of
 release 1.0, whose crossings held two via4 cuts, those arrays reached 134.7%
 of the limit on revision A and 111.4% on revision B. The crossings are now
 widened on met4 (*Santee-PCD specification*, section "Power grid"), and every
-wire and via is within its limit in run F4:
+wire and via is within its limit in run F5, with the currents scaled by
+1.057:
 
 =====  ===============  ==================  ==================
 layer  limit at 100 C   worst, revision A   worst, revision B
 =====  ===============  ==================  ==================
-met1   2.075 mA/um      6.5%                6.3%
-via    0.215 mA/cut     6.0%                5.1%
-via2   0.356 mA/cut     4.5%                3.8%
-via3   0.356 mA/cut     4.5%                3.8%
-met4   5.039 mA/um      58.7%               44.4%
-via4   1.845 mA/cut     39.7%               46.4%
-met5   7.536 mA/um      19.7%               16.6%
+met1   2.075 mA/um      6.5%                6.2%
+via    0.215 mA/cut     5.9%                5.3%
+via2   0.356 mA/cut     4.5%                4.0%
+via3   0.356 mA/cut     4.5%                4.0%
+met4   5.039 mA/um      58.5%               44.5%
+via4   1.845 mA/cut     39.6%               46.5%
+met5   7.536 mA/um      19.6%               16.7%
 =====  ===============  ==================  ==================
 
 The worst items are the SRAMs' own ring segments and ring arrays next to the
@@ -142,7 +143,7 @@ the check on the VDD currents ten times over, and it fails.
 
 Power under the bench's workload run, from the sign-off command at tt, is
 given by group below (``make power-groups``, from the command's power of
-each instance, run F4). The SRAM view puts all of its power on its two clock
+each instance, run F5). The SRAM view puts all of its power on its two clock
 pins, 13.8 pJ an edge whether the port is selected or not, and each port's
 clock is gated so that it toggles only in cycles that use the port. The
 specification's allowance of 4 mW per SRAM is added by the command on top of
@@ -155,12 +156,12 @@ group (mW)                             revision A    revision B
 =====================================  ============  ============
 SRAMs, their Liberty view              19.7          19.7
 SRAM allowance of the specification    32.0          32.0
-clkbuf and clkinv cells                11.6          10.8
-clock gates                            6.0           6.1
+clkbuf and clkinv cells                11.6          11.8
+clock gates                            5.9           6.0
 flip-flops and latches                 7.3           7.3
 other logic, taps, fill and decap      3.5           3.8
-total, as the sign-off command gives   80.1          79.7
-total without the allowance            48.1          47.7
+total, as the sign-off command gives   79.9          80.6
+total without the allowance            47.9          48.6
 =====================================  ============  ============
 
 Metal density
@@ -169,18 +170,18 @@ Metal density
 The block is filled on met1 to met4 after routing. Met5 is left unfilled for
 the top's straps and wires, and li1 carries no fill. The table gives the
 density of each layer over the whole die, fill included, as the kit's
-density deck measured it in the sign-off DRC of run F4 (the deck reports the
+density deck measured it in the sign-off DRC of run F5 (the deck reports the
 clear area, and the table gives its complement):
 
 =====  ==========  ==========  ==============
 layer  revision A  revision B  deck's maximum
 =====  ==========  ==========  ==============
-li1    15.7%       16.8%       60%
-met1   21.5%       22.0%       60%
-met2   23.5%       22.7%       60%
-met3   17.8%       16.5%       60%
-met4   24.3%       22.4%       60%
-met5   4.2%        4.2%       76%
+li1    15.8%       16.8%       60%
+met1   21.6%       22.0%       60%
+met2   23.4%       22.8%       60%
+met3   17.9%       16.7%       60%
+met4   24.4%       22.5%       60%
+met5   4.2%        4.2%        76%
 =====  ==========  ==========  ==============
 
 The deck bounds each layer from above over the whole die only, with no
@@ -241,17 +242,17 @@ arrivals over the sinks. The specification caps the slow-corner figure at
 =============  ========  ==================  ==================  ==================
 revision       clock     ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =============  ========  ==================  ==================  ==================
-A              clk       2.739 to 3.174      1.504 to 1.800      1.004 to 1.203
-A              ring_clk  1.501 to 1.564      0.836 to 0.870      0.555 to 0.573
-B              clk       2.204 to 2.757      1.218 to 1.545      0.816 to 1.022
-B              ring_clk  2.010 to 2.098      1.112 to 1.167      0.738 to 0.767
+A              clk       2.691 to 3.217      1.476 to 1.767      0.983 to 1.181
+A              ring_clk  1.853 to 1.909      1.023 to 1.052      0.670 to 0.687
+B              clk       2.428 to 2.918      1.335 to 1.617      0.890 to 1.074
+B              ring_clk  1.987 to 2.067      1.102 to 1.153      0.732 to 0.762
 =============  ========  ==================  ==================  ==================
 
-The latest sink on revision A at ss is an SRAM clock pin,
-``u_count_plane0.u_bank2.u_macro/clk0``, behind its memory port gate. The
-worst clock-pin slew at tt, against the specification's 150 ps, is 122.0 ps
-on revision A and 120.3 ps on revision B (205.1 ps at ss on both), at
-registers. Each gate copy drives at most 40 fF (*Santee-PCD specification*,
+The latest sink on revision A at ss is a grower register behind a gate copy,
+and its latest SRAM clock pin, ``u_count_plane0.u_bank2.u_macro/clk0``
+behind its memory port gate, comes at 3.120 ns. The worst clock-pin slew at
+tt, against the specification's 150 ps, is 121.0 ps on revision A and
+120.5 ps on revision B (208.0 and 206.9 ps at ss), at registers. Each gate copy drives at most 40 fF (*Santee-PCD specification*,
 section "Scan and clock gating").
 
 Each SRAM clock pin is driven by its own clock gate, placed next to the
@@ -395,14 +396,16 @@ Groups are numbered from the south-west, west to east along each group row.
 The groups' centres, in die coordinates (um), are on nine columns and four
 rows:
 
-==========  ==========================================================
-axis        positions
-==========  ==========================================================
-x, both     210.0, 581.6, 953.1, 1,324.7, 1,696.3, 2,067.8, 2,439.4,
-            2,810.9, 3,182.5
-y, A        106.5, 834.9, 1,227.3, 1,955.4
-y, B        106.5, 786.6, 1,082.4, 1,752.8
-==========  ==========================================================
+=====================  ===============================================
+axis                   positions
+=====================  ===============================================
+x, both                210.0, 581.6, 953.1, 1,324.7, 1,696.3, 2,067.8,
+                       2,439.4, 2,810.9, 3,182.5
+y, A                   106.5, 834.9, 1,227.3, 1,955.4
+y, B                   106.5, 786.6, 1,082.4, 1,752.8
+y, west and east       106.5, 825.9, 1,215.9, then as above
+columns, both
+=====================  ===============================================
 
 Every placed spare, with its site and orientation, is listed in the layout's
 ``spares.txt``, and ``make check-spares`` prints the groups with their cells,
@@ -466,7 +469,10 @@ filtered for them, so every functional cell stays in each proof. Their
 outputs are open, so they lie in no compared cone: the proofs neither need
 nor check them, and a missing or moved spare is found by the spare check
 alone. The stitched netlist that revision B starts from has no spares, and
-revision B creates the same ones by name. The sign-off command's ``frozen``
+revision B creates the same ones by name. The stand-alone checker's
+comparisons of two netlists leave out the one-pin diode instances on both
+sides, spare diodes included, because the router's final netlist leaves out
+every diode and a diode has no function. The sign-off command's ``frozen``
 check of revision B matches registers by name, spare flops included, and
 ``equiv`` compares B's final netlist with A's, both with their spares.
 
@@ -664,16 +670,20 @@ corner or of the other revision is off by far more (below).
 =========  ============  ===========  ====================================
 revision   corner        worst (ps)   figure
 =========  ============  ===========  ====================================
-A          ss_100C_1v60  +9.5         ``clk`` late insertion
-A          tt_025C_1v80  -2.5         ``scan_out[1]`` early arrival
-A          ff_n40C_1v95  +2.9         ``scan_out[3]`` late arrival
-B          ss_100C_1v60  +5.0         ``scan_out[1]`` late arrival
-B          tt_025C_1v80  -2.7         ``label0_data[15]`` early arrival
-B          ff_n40C_1v95  +1.9         ``ring_out_data[13]`` late arrival
+A          ss_100C_1v60  +5.0         ``scan_in[2]`` hold slack
+A          tt_025C_1v80  -4.1         ``scan_in[2]`` setup slack
+A          ff_n40C_1v95  +3.2         ``scan_out[3]`` late arrival
+B          ss_100C_1v60  -6.3         ``scan_out[5]`` setup slack
+B          tt_025C_1v80  -2.8         ``label0_data[25]`` early arrival
+B          ff_n40C_1v95  +3.2         ``scan_out[5]`` late arrival
 =========  ============  ===========  ====================================
 
 The differences are the model's figure less the netlist's, from ``make
-model-check-all`` in run F4 (release 1.0.2's run F3 gave at most 5.4 ps). On
+model-check-all`` on run F5's views (run F4 gave at most 9.5 ps). The
+netlist's insertion counts the SRAM clock pins with the registers, as the
+model's tree arcs do: in revision B an SRAM pin is the earliest sink, and
+F5's own run, which counted registers only, read ``clk``'s early insertion
+62 ps apart at ss. On
 F2's layouts, with the views written again
 once the inputs of each gate were timed one by one, the worst was -16.0 ps
 (revision B, ``clk`` early insertion at ss). On the

@@ -521,7 +521,7 @@ netlist of release 1.1 (run F4), scan flops (8,899), inverters (5,802),
 buffers (4,992), AND-OR and AND-OR-invert gates (``a22o``, ``a221oi``,
 ``a22oi``: 7,564), two-input NAND and NOR (3,906), clock gates (2,273),
 OR-AND-invert gates (``o21ai``, ``o22ai``: 1,195) and XOR or XNOR (877)
-lead the list.
+are the most used.
 
 =============  =====  ===========  =========================================
 cell           count  width (um)   use in a fix

@@ -610,6 +610,46 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - 0
      - SIGNOFF PASS santee_pcd-a (31 passed), santee_pcd-b (32 passed)
      - `release-1.1`_
+   * - D1
+     - both layouts with spare groups on the spine rows (development)
+     - 48
+     - +1.509 (A), +1.290 (B) (flow)
+     - 0
+     - +0.140 (A), +0.135 (B) (ff, flow)
+     -
+     - 0
+     - A 43.34%, B 48.25%; B's reach 505.8 um, over 400; whole sign-off of A: SIGNOFF PASS (31 passed)
+     - `release-1.2`_
+   * - D2
+     - both layouts with the side columns on the pin span (development)
+     - 48
+     - +1.404 (A), +1.160 (B) (flow)
+     - 0
+     - +0.133 (A), +0.145 (B) (ff, flow)
+     -
+     - 0
+     - A 43.49%, B 48.25%; reach 375.3 um on both; B frozen and equiv pass; current scale 1.0564 (A), 1.0554 (B)
+     - `release-1.2`_
+   * - F5
+     - make signoff at ``3082e82``
+     - 48
+     - +1.449 (A), +1.270 (B)
+     - 0
+     - +0.123 (A), +0.131 (B) (ff)
+     -
+     - 0
+     - SIGNOFF PASS on both (30, 31 passed), 79.9 and 80.6 mW; the route proof and B's model check failed on their definitions, passed after the fix
+     - `release-1.2`_
+   * - E1
+     - trial metal-only ECO on F5's revision A (rebuilt at ``404bcbd``)
+     - 48
+     - +1.449 (A)
+     - 0
+     - +0.123 (A) (ff)
+     -
+     - 0
+     - 0 router violations, li1 and base layers unchanged; own sign-off 31 passed, record failed (no row for the configuration yet)
+     - `release-1.2`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst
@@ -623,3 +663,4 @@ rests on the typical-only macro view, so every slack here is an estimate.
 .. _release-1.0.1: release-1.0.1.rst
 .. _release-1.0.2: release-1.0.2.rst
 .. _release-1.1: release-1.1.rst
+.. _release-1.2: release-1.2.rst

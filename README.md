@@ -10,30 +10,32 @@ register ring on its own clock sets thresholds and window offsets. The block
 is one flat level, `santee_pcd`, on sky130hd at 82 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![revision A after routing (release 1.1, run F4)](doc/images/routed-a.png)
+![revision A after routing (release 1.2, run F5), its 36 spare groups framed in cyan](doc/images/routed-a.png)
 
 Revision B, the shorter outline, is shown in
 [doc/images/routed-b.png](doc/images/routed-b.png).
 
-**Status: release 1.1, both revisions SIGNOFF PASS in run F4 and under the release bars in run R4.** Release 1.1
-lowers the block's power under the bench's workload from 104.8 mW (A) and
-102.2 mW (B) in release 1.0.2 to 80.1 mW (A) and 79.7 mW (B), under the 88
-mW goal that the locked limits now hold for each slice of three. Each SRAM
-port's clock is gated from a register loaded one cycle ahead, the output
-buffers' storage is gated by entry, the clock tree's leaves are sized to
-their load, and the grower's look-ahead queue and free-entry logic keep only
-what the function needs. Every other target is unchanged. A whole `make
-signoff` on a clean clone of commit `1e12719` with an empty build folder
-(run F4, 2026-12-26, 20:24 to 23:04) gave SIGNOFF PASS on revision A (30
-passed) and on revision B (31 passed), and every project check passed. Two
-of revision B's checks ran on run G5, a rebuild equal byte for byte, after a
-command run beside F4 disturbed F4's build folder. The release bars (run R4,
-`signoff run --release` on F4's layouts and record) gave SIGNOFF PASS on
-revision A (31 passed) and on revision B (32 passed). Release 1.1 is signed
-off at commit `1e12719` with record `bfe6aa2`. `signoff/pending` is empty. The runs are recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst).
+**Status: release 1.2, both revisions SIGNOFF PASS in run F5; the release
+bars and a recording run of the trial ECO's sign-off are still to run.** Release 1.2 puts
+576 spare cells in 36 groups into the base layers of both revisions, so that
+a late fix changes only mcon, met1 to met4 and their vias, and tries such a
+fix on revision A. A whole `make signoff` on a clean clone of commit
+`3082e82` with an empty build folder (run F5, 2026-12-27, 04:45 to 07:21)
+gave SIGNOFF PASS on revision A (30 passed) and on revision B (31 passed),
+with power 79.9 and 80.6 mW under the 88 mW goal and every target held. Two
+project checks of that run failed on their own definitions, not on the
+layouts: the proof of revision A's routed netlist against its placed netlist
+did not pair the spare diodes, which the router's netlist leaves out, and the
+timing model check did not count the SRAM clock pins among revision B's
+sinks. Both were corrected (commits `456fde8` and `9521460`) and passed on
+F5's layouts; every other project check of F5 passed. The record is commit
+`47386b6`. The trial ECO (run E1, `make eco-trial`) routed clean in metal
+only, with li1 and every layer below it unchanged, and its own whole
+sign-off passed 31 checks and failed only the record check, because the
+trial's configuration has no recorded row yet. The runs are
+recorded in [runs/release-1.2.rst](runs/release-1.2.rst).
 
-The RTL is frozen for release 1.1 at commit `1e12719`.
+The RTL is frozen for releases 1.1 and 1.2 at commit `1e12719`.
 
 ## Releases
 
@@ -43,6 +45,7 @@ The RTL is frozen for release 1.1 at commit `1e12719`.
 | 1.0.1 | `e4e460c` (record `737d0ee`) | 2026-12-26 | not signed off: revision B's clock-pin slew (153 ps) and revision A's model check stood open (run F2) | limits without the power goal |
 | 1.0.2 | `35ceb06` (record `03412c2`, bars `2724bad`) | 2026-12-26 | SIGNOFF PASS on both revisions, and under the release bars (runs F3, R3) | limits without the power goal |
 | 1.1 | `1e12719` (record `bfe6aa2`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F4), and under the release bars (run R4) | current limits, with the 88 mW power goal |
+| 1.2 | `3082e82` (record `47386b6`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F5); release bars not yet run | current limits, with the 88 mW power goal |
 
 Releases 1.0 to 1.0.2 were judged without the power goal, so at their
 commits `signoff lock` fails against the current locked limits. `make` at
@@ -50,35 +53,48 @@ those commits still rebuilds their layouts and figures.
 
 ## Targets
 
-Figures of release 1.1 come from run F4 at commit `1e12719`, those of
-release 1.0.2 from run F3 at commit `35ceb06` (see
-[runs/release-1.1.rst](runs/release-1.1.rst) and
-[runs/release-1.0.2.rst](runs/release-1.0.2.rst)), unless another run is
+Figures of release 1.2 come from run F5 at commit `3082e82`, those of
+release 1.1 from run F4 at commit `1e12719` (see
+[runs/release-1.2.rst](runs/release-1.2.rst) and
+[runs/release-1.1.rst](runs/release-1.1.rst)), unless another run is
 named. Slack is at ss 100 C 1.60 V with 5% OCV and 0.35 ns setup
 uncertainty, hold at ff -40 C 1.95 V, with extracted wires.
 
-| target | specification | A, 1.1 (F4) | B, 1.1 (F4) | A, 1.0.2 (F3) | B, 1.0.2 (F3) |
+| target | specification | A, 1.2 (F5) | B, 1.2 (F5) | A, 1.1 (F4) | B, 1.1 (F4) |
 |---|---|---|---|---|---|
-| power under the workload at tt (estimate) | at most 88 mW | 80.1 mW | 79.7 mW | 104.8 mW | 102.2 mW |
-| core clock, setup slack at ss (func / shift) | 12.2 ns met | +1.547 / +3.804 ns | +1.471 / +3.095 ns | +1.819 / +3.672 ns | +1.009 / +1.443 ns |
-| hold slack at ff (func / shift) | met, 50 ps uncertainty | +0.137 / +0.137 ns | +0.129 / +0.130 ns | +0.148 / +0.148 ns | +0.136 / +0.136 ns |
-| setup slack at tt / ff (func) | met | +4.351 / +4.714 ns | +4.179 / +4.619 ns | +4.102 / +4.557 ns | +4.058 / +4.540 ns |
-| clock insertion, clk / ring_clk, ss, to every register and SRAM clock pin (project's clock script) | at most 3.5 ns | 3.174 / 1.564 ns | 2.757 / 2.098 ns | 2.867 / 1.517 ns | 2.924 / 1.677 ns |
-| clock-pin slew at tt (sign-off limit) | 150 ps | 122.0 ps | 120.3 ps | 129.9 ps | 117.4 ps |
+| power under the workload at tt (estimate) | at most 88 mW | 79.9 mW | 80.6 mW | 80.1 mW | 79.7 mW |
+| core clock, setup slack at ss (func / shift) | 12.2 ns met | +1.449 / +3.051 ns | +1.270 / +2.020 ns | +1.547 / +3.804 ns | +1.471 / +3.095 ns |
+| hold slack at ff (func / shift) | met, 50 ps uncertainty | +0.123 / +0.123 ns | +0.131 / +0.131 ns | +0.137 / +0.137 ns | +0.129 / +0.130 ns |
+| setup slack at tt / ff (func) | met | +4.136 / +4.621 ns | +4.130 / +4.588 ns | +4.351 / +4.714 ns | +4.179 / +4.619 ns |
+| clock insertion, clk / ring_clk, ss, to every register and SRAM clock pin (project's clock script) | at most 3.5 ns | 3.217 / 1.909 ns | 2.918 / 2.067 ns | 3.174 / 1.564 ns | 2.757 / 2.098 ns |
+| clock-pin slew at tt (sign-off limit) | 150 ps | 121.0 ps | 120.5 ps | 122.0 ps | 120.3 ps |
 | sustained rate (bench workload) | 1.0 event per cycle per beam | 1.0000 | 1.0000 | 1.0000 | 1.0000 |
-| cells | about 37,000 | 28,082 at `COMPONENT_DEPTH` 48 | same netlist | 30,243 | same netlist |
-| utilization | 43% (A), 48% (B) | 43.24% | 48.25% | 43.49% | 48.30% |
+| cells | about 37,000 | 28,082 at `COMPONENT_DEPTH` 48, and 576 spare cells in the layout | same netlist and spares | 28,082 at `COMPONENT_DEPTH` 48 | same netlist |
+| utilization | 43% (A), 48% (B) | 43.49% (43.39% without spares) | 48.25% (48.14% without spares) | 43.24% | 48.25% |
 | outline, die | about 1.6:1 | 3,283.48 x 2,061.76 um (6.770 mm2), core 1.60:1 | 3,283.48 x 1,849.60 um (6.073 mm2), core 1.79:1 | same | same |
-| pins | west, east, south in place in B; north moved with the edge | | 206 in place, 18 moved by 212.16 um | | same |
-| static IR drop, 4 mW per SRAM, fed at the strap ends | at most 3% per rail | 0.54% (9.7 mV) | 0.54% (9.6 mV) | 0.73% (13.1 mV) | 0.70% (12.7 mV) |
-| supply current density, worst, at 100 C and ff currents (project's check) | technology LEF's limits | 58.7% | 46.4% | 75.3% | 57.9% |
+| pins | west, east, south in place in B; north moved with the edge |  | 206 in place, 18 moved by 212.16 um |  | same |
+| static IR drop, 4 mW per SRAM, fed at the strap ends | at most 3% per rail | 0.54% (9.7 mV) | 0.54% (9.7 mV) | 0.54% (9.7 mV) | 0.54% (9.6 mV) |
+| supply current density, worst, at 100 C and ff currents (project's check) | technology LEF's limits | 58.5% (scale 1.057) | 46.5% (scale 1.057) | 58.7% | 46.4% |
 | DRC (density deck included), LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| metal density, worst layer over the die | the kit's deck: at most 60% | 24.3% (met4) | 22.7% (met2) | 24.3% (met4) | 22.7% (met2) |
-| timing models against the netlist (project's check) | within 20 ps | 9.5 ps | 5.0 ps | 5.1 ps | 5.4 ps |
-| label latency without backpressure | at most 12 cycles | 10 cycles on RTL (`make latency`) | same netlist | 10 cycles | same netlist |
-| equivalence with revision A | proved | | equiv PASS, frozen logic PASS | | equiv PASS, frozen logic PASS |
+| metal density, worst layer over the die | the kit's deck: at most 60% | 24.4% (met4) | 22.8% (met2) | 24.3% (met4) | 22.7% (met2) |
+| timing models against the netlist (project's check) | within 20 ps | 5.0 ps (rerun on F5's views) | 6.3 ps (rerun on F5's views) | 9.5 ps | 5.0 ps |
+| label latency without backpressure | at most 12 cycles | 10 cycles on RTL (`make latency`) | same netlist | 10 cycles on RTL (`make latency`) | same netlist |
+| equivalence with revision A | proved |  | equiv PASS, frozen logic PASS |  | equiv PASS, frozen logic PASS |
 | coverage, lines / branches | 90% | 99.2% / 98.6% | 99.2% / 98.6% | 99.2% / 98.6% | 99.2% / 98.6% |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 16 (97% / 80%) | 29 / 16 (97% / 80%) | 27 / 16 | 27 / 16 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 16 (97% / 80%) | 29 / 16 (97% / 80%) | 29 / 16 (97% / 80%) | 29 / 16 (97% / 80%) |
+
+Spare cells (release 1.2, run F5; `make check-spares`), placed in the base
+layers of both revisions so that a late fix changes only mcon, met1 to met4
+and their vias (integration notes, section "Spare cells and metal-only
+fixes"):
+
+| item | revision A | revision B |
+|---|---|---|
+| mix of a group | 2 `inv_4`, `buf_4`, `clkbuf_4`, `nand2_4`, `nor2_4`, `a22oi_2`, `o21ai_2`, `mux2_2`, `xor2_2`, 2 `dfrtp_2`, `sdlclkp_2`, 2 `diode_2` and the tie `conb_1` | same, under the same names |
+| groups | 36, on 9 columns (371.6 um apart) and 4 rows | 36, placed for its outline |
+| cells, area | 576, 6,486 um2 (1.20% of the logic cell area) | 576, 6,486 um2 (1.21%) |
+| utilization with / without spares | 43.49% / 43.39% | 48.25% / 48.14% |
+| farthest logic cell from a group | 375.3 um (reach 400 um) | 375.3 um |
 
 Figures that involve the SRAMs (their delays, power and IR drop) rest on the
 typical-only SRAM view and are estimates.
@@ -86,16 +102,16 @@ typical-only SRAM view and are estimates.
 Power by group (`make power-groups`, from the command's power of each
 instance, mW, estimates):
 
-| group | A, 1.1 (F4) | B, 1.1 (F4) | A, 1.0.2 (F3) | B, 1.0.2 (F3) |
+| group | A, 1.2 (F5) | B, 1.2 (F5) | A, 1.1 (F4) | B, 1.1 (F4) |
 |---|---|---|---|---|
-| SRAMs, their Liberty view | 19.7 | 19.7 | 36.5 | 36.5 |
+| SRAMs, their Liberty view | 19.7 | 19.7 | 19.7 | 19.7 |
 | SRAM allowance of the specification | 32.0 | 32.0 | 32.0 | 32.0 |
-| clkbuf and clkinv cells | 11.6 | 10.8 | 17.4 | 14.4 |
-| clock gates | 6.0 | 6.1 | 4.9 | 5.0 |
-| flip-flops and the lockup latch | 7.3 | 7.3 | 10.6 | 10.6 |
-| other logic, taps, fill and decap | 3.5 | 3.8 | 3.5 | 3.7 |
-| total | 80.1 | 79.7 | 104.8 | 102.2 |
-| total without the allowance | 48.1 | 47.7 | 72.8 | 70.2 |
+| clkbuf and clkinv cells | 11.6 | 11.8 | 11.6 | 10.8 |
+| clock gates | 5.9 | 6.0 | 6.0 | 6.1 |
+| flip-flops and the lockup latch | 7.3 | 7.3 | 7.3 | 7.3 |
+| other logic, taps, fill and decap | 3.5 | 3.8 | 3.5 | 3.8 |
+| total | 79.9 | 80.6 | 80.1 | 79.7 |
+| total without the allowance | 47.9 | 48.6 | 48.1 | 47.7 |
 
 ## Documents
 
@@ -106,7 +122,13 @@ instance, mW, estimates):
 - [runs/](runs/README.rst): every run that decided something
 
 No item stands in `signoff/pending`. Weaknesses that pass the checks are
-listed in the runs and the design review. The kit's windowed density script,
+listed in the runs and the design review. Revision A's utilization with the
+spares, 43.49%, lies 0.01 points under the floorplan check's 43.5% ceiling,
+because the repair at global route sized up 2,722 cells on paths that met. A
+net whose driver has drive 0 or 1 reaches a group only within 100 to 200 um,
+under the 400 um reach of the groups' spacing. A fix that uses a spare flop
+adds a flop that no chain tests, and the netlist proofs pass with a spare
+group missing, which only the spare check finds. The kit's windowed density script,
 which sign-off does not run, finds every 700 um window over the block under
 its 35% minimum on some layer, and the block's fill cannot reach it (the
 integration notes, section "Windowed density", give what a top must waive).
@@ -137,6 +159,11 @@ with OpenROAD-flow-scripts in `$FLOW_HOME` and the sky130A kit in
 | `make gds` | clock tree, routing, fill and GDS of revision A (`REVISION=b` for revision B) |
 | `make layout-stamps` | the stamp of each stage recomputed from the checkout's files and compared with `build/layout-a/stamps/` without writing (`REVISION=b` for revision B), which every target that only reads a layout runs first, and `make layout-stamps-bad`, whose check must fail on a copy with a changed stamp, a missing stamp and a changed input |
 | `make check-floorplan check-placed check-chains scan-flush clock-check units xcheck latency` | the project's own checks |
+| `make check-spares` | the spare cells of revision A's final layout: every group in its sites with the planned mix, its inputs on its own tie, its outputs open, and every logic cell within 400 um of a group (`REVISION=b` for revision B); `make check-spares-bad`, `check-floorplan-bad` and `check-placed-bad` show the checks failing on bad copies |
+| `make spare-plan` | the figures behind the spare groups' spacing: endpoint slack at ss on revision A's final layout, and the delay and transition of cells driving a wire |
+| `make clock-path` | the path to the latest `clk` sink of revision A stage by stage at ss (`CLOCK_SINK=` for another pin) |
+| `make current-scale` | the sign-off command's power check alone at ss, tt and ff on both final layouts, and the logic's supply current at ff over that at tt, which `CURRENT_SCALE` takes; `make current-scale-bad` shows its refusals |
+| `make eco-trial eco-li1 eco-li1-bad` | the trial metal-only ECO on revision A's routed database into `build/eco-trial/`, judged by `signoff run signoff/santee_pcd_eco.toml`, and its li1 against revision A's, with a moved pad that must fail; outside `make signoff` |
 | `make lookahead` | proof by induction, on the sweep and the grower, that the look-ahead queue holds at most 7 labels and that a decided bin always has its previous labels (SymbiYosys with Z3), and `make lookahead-bad`, which must not prove a bound of 6 |
 | `make xcheck-bad` | the four-state reset check on a copy of the RTL with a planted fault, which must fail |
 | `make equivalence-route equivalence-route-bad` | revision A's routed netlist proved equal to its placed netlist, and a copy with one gate changed, which must fail |
