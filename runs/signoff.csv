@@ -29,3 +29,18 @@ santee_pcd-b,setup_slack_ns,1.26985
 santee_pcd-b,synth_cells,41432
 santee_pcd-b,timed_endpoints,66862
 santee_pcd-b,wire_length_um,2.82259e+06
+santee_pcd-eco,bench_cycles,22451
+santee_pcd-eco,bench_events_per_cycle,1
+santee_pcd-eco,cell_area_um2,549015
+santee_pcd-eco,core_area_um2,6.65701e+06
+santee_pcd-eco,die_area_um2,6.76975e+06
+santee_pcd-eco,excepted_endpoints,14798
+santee_pcd-eco,exceptions,12
+santee_pcd-eco,hold_slack_ns,0.123406
+santee_pcd-eco,max_delays_ns,12.2
+santee_pcd-eco,period_ns,12.2
+santee_pcd-eco,power_mw,79.9489
+santee_pcd-eco,setup_slack_ns,1.44878
+santee_pcd-eco,synth_cells,28082
+santee_pcd-eco,timed_endpoints,66678
+santee_pcd-eco,wire_length_um,2.87179e+06
