@@ -650,6 +650,26 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - 0
      - 0 router violations, li1 and base layers unchanged; own sign-off 31 passed, record failed (no row for the configuration yet)
      - `release-1.2`_
+   * - E2
+     - trial ECO's own sign-off with ``--record`` on E1's layout (at ``e4bee15``)
+     - 48
+     - +1.449 (A)
+     - 0
+     - +0.123 (A) (ff)
+     -
+     - 0
+     - SIGNOFF PASS santee_pcd-eco (31 passed, record written, row in ``d5e01e0``)
+     - `release-1.2`_
+   * - F6
+     - make signoff with the release bars at ``d5e01e0``
+     - 48
+     - +1.449 (A), +1.270 (B)
+     - 0
+     - +0.123 (A), +0.131 (B) (ff)
+     -
+     - 0
+     - SIGNOFF PASS under the release bars on both (31, 32 passed), record equal to F5's, layouts byte for byte F5's; every project check passed
+     - `release-1.2`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst

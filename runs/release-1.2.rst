@@ -5,8 +5,9 @@ Release 1.2 puts spare cells into the base layers of both revisions, so that
 a late fix changes only mcon, met1 to met4 and their vias, and tries such a
 fix on revision A. The RTL stays frozen at ``1e12719``, and the function, the
 locked bench and the locked limits are unchanged, the 88 mW power goal
-included. Its whole run is F5, E1 is the trial ECO, and the release bars on
-F5's layouts (run R5) are still to run.
+included. F5 is its recording run and F6, a whole ``make signoff`` at a
+later commit under the release bars, its release run; E1 is the trial ECO,
+E2 the recording run of the trial's sign-off and E3 its plain run.
 
 Spare cells (layouts D1 and D2)
 -------------------------------
@@ -198,6 +199,53 @@ and flush, the clock script at every corner, the pin comparison, the other
 netlist proofs, supply feeds, current density, power groups, the views and
 their read-back, the trial tops and every bad-input target.
 
+Release run F6
+--------------
+
+After the two checks were corrected and the trial's record row was committed
+(commit ``d5e01e0``), a clean clone of ``d5e01e0`` was made on 2026-12-27
+with an empty build folder under ``/var/cache`` and the locked files beside
+it, and ``make signoff SIGNOFF_FLAGS=--release`` ran from 09:25 to 11:49,
+while no other whole run went: both layouts to GDS (09:25 to 09:32), the
+command with the release bars on revision A (09:32 to 10:26) and on revision
+B (10:26 to 11:24), then every project check of ``make signoff`` on both
+layouts (11:24 to 11:49). ``make`` exited 0. Both final DEFs were byte for
+byte those of F5 (checksums 8b7a637bed42 for A and a087ce022c59 for B), and
+every project check passed in this one run, the two that F5 failed
+included::
+
+    SIGNOFF PASS santee_pcd-a: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS santee_pcd-b: 32 passed; not applicable: rebuilt, levels
+
+Both reports say ``"release": true`` with nothing open. The ``record`` check
+passed on both (17 items each: every figure measured, each within the
+command's tolerance of F5's record ``47386b6``). Figures of the command's
+``figures:`` line: power A 79.947 mW, B 80.613 mW; setup slack at ss A
++1.449 ns, B +1.270 ns; hold slack at ff A +0.123 ns, B +0.131 ns; the other
+figures of the table of "Whole run F5" are the same, since the layouts are.
+The project checks of F6, from its log:
+
+=============================================  ==================  ==================
+project check of F6                            revision A          revision B
+=============================================  ==================  ==================
+floorplan check, utilization                   43.49% (PASS)       48.25% (PASS)
+spare check, farthest logic cell               375.3 um (PASS)     375.3 um (PASS)
+clock script, insertion at ss, clk / ring_clk  3.217 / 1.909 ns    2.918 / 2.067 ns
+current density, worst (scale 1.057)           58.5%, met4 VSS     46.5%, via4 VDD
+power groups, sum against the report           79.95 mW, equal     80.61 mW, equal
+timing models against the netlist, worst       5.0 ps (ss)         6.3 ps (ss)
+views and their read-back                      check_views PASS    check_views PASS
+trial top                                      trial_top PASS      trial_top PASS
+=============================================  ==================  ==================
+
+The chains (8, longest 1,118) and the flush passed on both revisions, the
+netlist proofs (B placed against A stitched, B routed against A routed, A
+placed against the RTL with ``scan_en`` low, A routed against A placed) were
+EQUIVALENT, the pin comparison, supply feeds and every bad-input target
+failed or passed as they must (``check-spares-bad`` on its seven copies,
+``equivalence-route-bad``, ``views-check-bad``, ``current-density-bad``,
+``power-groups-bad``, ``top-trial-bad``, ``clock-check-bad`` and the rest).
+
 Trial ECO (run E1)
 ------------------
 
@@ -254,25 +302,47 @@ removed, resized and moved 0; nets rerouted 7), ``equiv``, ``rtl``, ``drc``
 (0), ``lvs``, ``antenna``, ``routing``, ``slack`` (+1.449 ns setup at ss,
 +0.123 ns hold at ff), ``electrical``, ``clocks``, ``power`` (79.9 mW) and
 the rest. The verdict is therefore SIGNOFF FAIL, on the missing record row
-alone. A run with ``--record``, its row committed, and a run without it
-are the next step. The frozen check's seventh rerouted net was not traced:
-the script destroyed the wires of six.
+alone.
+
+Run E2 is the same configuration with ``--record`` on E1's layouts, in E1's
+clone checked out at ``e4bee15`` (whose ``eco/``, ``signoff/`` and
+``tools/eco.mk`` equal ``404bcbd``'s), from 08:33 to 09:23 on 2026-12-27
+while no other whole run went::
+
+    SIGNOFF PASS santee_pcd-eco: 31 passed; not applicable: rebuilt, levels, record
+
+``record`` is not applicable in a recording run: it wrote the trial's 15
+figures (power 79.949 mW, setup +1.449 ns, hold +0.123 ns, the same as
+revision A's), and commit ``d5e01e0`` holds the row. Every other check
+passed with the figures of E1, ``frozen`` included (0 changes of
+base_layers, pins and outline; 0 cells added, removed, resized or moved; 7
+nets rerouted). Run E3, the plain run at ``d5e01e0`` that compares the
+trial with its committed row, is given below.
+
+The ``frozen`` check counts 7 rerouted nets where the script touched six.
+The start and final DEFs that the check itself wrote
+(``build/signoff/santee_pcd-eco/frozen/``) were compared net by net, by
+the text of each net's connections and of its wiring: four existing nets
+differ (``_03970_``, ``_09407_``, ``_00514__copy13``, ``spare_g13_lo``),
+two are new (``eco_trial_pair_0`` and ``_1``), and the special nets,
+components, pins and vias are equal. The seventh net of the command's count
+is not in that comparison; how the command counts was not looked into.
 
 Not run or not checked
 ----------------------
 
-- The release bars (``signoff run --release``) have not been run on F5's
-  layouts and record yet, and ``make views-all`` was run only inside F5.
 - F5's own run of two project checks failed on the checks' definitions (see
-  "Whole run F5"); they passed after the fix on F5's layouts, at a later
-  commit than F5's.
+  "Whole run F5"). Run F6 at ``d5e01e0`` passed every project check and the
+  release bars in one ``make signoff``; F5 remains the recording run, and
+  F6's record check compared F6 with it.
 - Revision A's utilization with the spares is 43.49%, 0.01 points under the
   floorplan check's ceiling; the spares take 0.10 points of it and the
   repair at global route the rest.
 - The trial ECO's router left six mcon squares changed, which a fix may
   change; whether the router could have kept every old contact was not
   tried. The sign-off ``frozen`` check counted seven rerouted nets where the
-  script touched six; the seventh was not traced.
+  script touched six and a comparison of the check's own DEFs finds six;
+  the seventh was not traced inside the command.
 - The spare flops stand outside the chains, so a fix that uses one adds an
   untested flop. The netlist proofs pass with a whole group missing from
   revision B; only the spare check finds it.

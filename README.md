@@ -15,25 +15,27 @@ is one flat level, `santee_pcd`, on sky130hd at 82 MHz, with eight
 Revision B, the shorter outline, is shown in
 [doc/images/routed-b.png](doc/images/routed-b.png).
 
-**Status: release 1.2, both revisions SIGNOFF PASS in run F5; the release
-bars and a recording run of the trial ECO's sign-off are still to run.** Release 1.2 puts
-576 spare cells in 36 groups into the base layers of both revisions, so that
-a late fix changes only mcon, met1 to met4 and their vias, and tries such a
-fix on revision A. A whole `make signoff` on a clean clone of commit
-`3082e82` with an empty build folder (run F5, 2026-12-27, 04:45 to 07:21)
-gave SIGNOFF PASS on revision A (30 passed) and on revision B (31 passed),
-with power 79.9 and 80.6 mW under the 88 mW goal and every target held. Two
-project checks of that run failed on their own definitions, not on the
-layouts: the proof of revision A's routed netlist against its placed netlist
-did not pair the spare diodes, which the router's netlist leaves out, and the
-timing model check did not count the SRAM clock pins among revision B's
-sinks. Both were corrected (commits `456fde8` and `9521460`) and passed on
-F5's layouts; every other project check of F5 passed. The record is commit
-`47386b6`. The trial ECO (run E1, `make eco-trial`) routed clean in metal
-only, with li1 and every layer below it unchanged, and its own whole
-sign-off passed 31 checks and failed only the record check, because the
-trial's configuration has no recorded row yet. The runs are
-recorded in [runs/release-1.2.rst](runs/release-1.2.rst).
+**Status: release 1.2 signed off: both revisions SIGNOFF PASS under the
+release bars in run F6, one whole `make signoff` at commit `d5e01e0` in
+which every project check passed, and the trial ECO SIGNOFF PASS on its own
+configuration (run E2).** Release 1.2 puts 576 spare cells in 36 groups
+into the base layers of both revisions, so that a late fix changes only
+mcon, met1 to met4 and their vias, and tries such a fix on revision A. A
+whole `make signoff` on a clean clone of commit `3082e82` with an empty
+build folder recorded the figures (run F5, record commit `47386b6`); two of
+its project checks failed on their own definitions and were corrected
+(commits `456fde8` and `9521460`). A clean clone of commit `d5e01e0` with
+an empty build folder then ran `make signoff SIGNOFF_FLAGS=--release` (run
+F6, 2026-12-27, 09:25 to 11:49): it rebuilt both layouts byte for byte as
+F5's, the sign-off command gave SIGNOFF PASS under the release bars on
+revision A (31 passed) and revision B (32 passed), its record check held
+both to F5's record, and every project check of the run passed, the views
+and their read-back included. Power is 79.9 and 80.6 mW under the 88 mW
+goal and every target held. The trial ECO (`make eco-trial`, run E1)
+routed clean in metal only, with li1 and every layer below it unchanged;
+its own whole sign-off, run with `--record` (run E2), gave SIGNOFF PASS (31
+passed), and its row is in commit `d5e01e0`. The runs are recorded in
+[runs/release-1.2.rst](runs/release-1.2.rst).
 
 The RTL is frozen for releases 1.1 and 1.2 at commit `1e12719`.
 
@@ -45,7 +47,7 @@ The RTL is frozen for releases 1.1 and 1.2 at commit `1e12719`.
 | 1.0.1 | `e4e460c` (record `737d0ee`) | 2026-12-26 | not signed off: revision B's clock-pin slew (153 ps) and revision A's model check stood open (run F2) | limits without the power goal |
 | 1.0.2 | `35ceb06` (record `03412c2`, bars `2724bad`) | 2026-12-26 | SIGNOFF PASS on both revisions, and under the release bars (runs F3, R3) | limits without the power goal |
 | 1.1 | `1e12719` (record `bfe6aa2`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F4), and under the release bars (run R4) | current limits, with the 88 mW power goal |
-| 1.2 | `3082e82` (record `47386b6`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F5); release bars not yet run | current limits, with the 88 mW power goal |
+| 1.2 | `d5e01e0` (layouts of `3082e82`, record `47386b6`, trial ECO's record `d5e01e0`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F5), and under the release bars with every project check in one `make signoff` (run F6); trial ECO SIGNOFF PASS (run E2) | current limits, with the 88 mW power goal |
 
 Releases 1.0 to 1.0.2 were judged without the power goal, so at their
 commits `signoff lock` fails against the current locked limits. `make` at
@@ -53,7 +55,8 @@ those commits still rebuilds their layouts and figures.
 
 ## Targets
 
-Figures of release 1.2 come from run F5 at commit `3082e82`, those of
+Figures of release 1.2 come from run F5 at commit `3082e82`, which run F6
+at commit `d5e01e0` repeated on the same layouts with the same figures, those of
 release 1.1 from run F4 at commit `1e12719` (see
 [runs/release-1.2.rst](runs/release-1.2.rst) and
 [runs/release-1.1.rst](runs/release-1.1.rst)), unless another run is
@@ -77,7 +80,7 @@ uncertainty, hold at ff -40 C 1.95 V, with extracted wires.
 | supply current density, worst, at 100 C and ff currents (project's check) | technology LEF's limits | 58.5% (scale 1.057) | 46.5% (scale 1.057) | 58.7% | 46.4% |
 | DRC (density deck included), LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
 | metal density, worst layer over the die | the kit's deck: at most 60% | 24.4% (met4) | 22.8% (met2) | 24.3% (met4) | 22.7% (met2) |
-| timing models against the netlist (project's check) | within 20 ps | 5.0 ps (rerun on F5's views) | 6.3 ps (rerun on F5's views) | 9.5 ps | 5.0 ps |
+| timing models against the netlist (project's check) | within 20 ps | 5.0 ps (F6) | 6.3 ps (F6) | 9.5 ps | 5.0 ps |
 | label latency without backpressure | at most 12 cycles | 10 cycles on RTL (`make latency`) | same netlist | 10 cycles on RTL (`make latency`) | same netlist |
 | equivalence with revision A | proved |  | equiv PASS, frozen logic PASS |  | equiv PASS, frozen logic PASS |
 | coverage, lines / branches | 90% | 99.2% / 98.6% | 99.2% / 98.6% | 99.2% / 98.6% | 99.2% / 98.6% |
