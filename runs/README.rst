@@ -670,6 +670,16 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - 0
      - SIGNOFF PASS under the release bars on both (31, 32 passed), record equal to F5's, layouts byte for byte F5's; every project check passed
      - `release-1.2`_
+   * - E3
+     - trial ECO's own sign-off at ``d5e01e0``, compared with its row
+     - 48
+     - +1.449 (A)
+     - 0
+     - +0.123 (A) (ff)
+     -
+     - 0
+     - SIGNOFF PASS santee_pcd-eco (32 passed, record 17 of 17)
+     - `release-1.2`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst

@@ -246,8 +246,8 @@ failed or passed as they must (``check-spares-bad`` on its seven copies,
 ``equivalence-route-bad``, ``views-check-bad``, ``current-density-bad``,
 ``power-groups-bad``, ``top-trial-bad``, ``clock-check-bad`` and the rest).
 
-Trial ECO (run E1)
-------------------
+Trial ECO (runs E1 to E3)
+-------------------------
 
 E1 is ``make eco-trial eco-li1 eco-li1-bad`` in a clean clone of ``404bcbd``
 whose revision A was rebuilt by ``make gds`` (final DEF checksum equal to
@@ -316,8 +316,17 @@ figures (power 79.949 mW, setup +1.449 ns, hold +0.123 ns, the same as
 revision A's), and commit ``d5e01e0`` holds the row. Every other check
 passed with the figures of E1, ``frozen`` included (0 changes of
 base_layers, pins and outline; 0 cells added, removed, resized or moved; 7
-nets rerouted). Run E3, the plain run at ``d5e01e0`` that compares the
-trial with its committed row, is given below.
+nets rerouted).
+
+Run E3 is the plain run of the same configuration on the same layouts, in
+E1's clone checked out at ``d5e01e0``, so that the ``record`` check compares
+the trial with its committed row; it ran from 11:49 to 12:45 on 2026-12-27,
+after F6 had ended::
+
+    SIGNOFF PASS santee_pcd-eco: 32 passed; not applicable: rebuilt, levels
+
+``record`` passed its 17 items (every figure measured and within the
+command's tolerance of E2's row), and every other check passed as in E2.
 
 The ``frozen`` check counts 7 rerouted nets where the script touched six.
 The start and final DEFs that the check itself wrote

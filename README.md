@@ -18,7 +18,7 @@ Revision B, the shorter outline, is shown in
 **Status: release 1.2 signed off: both revisions SIGNOFF PASS under the
 release bars in run F6, one whole `make signoff` at commit `d5e01e0` in
 which every project check passed, and the trial ECO SIGNOFF PASS on its own
-configuration (run E2).** Release 1.2 puts 576 spare cells in 36 groups
+configuration (runs E2 and E3).** Release 1.2 puts 576 spare cells in 36 groups
 into the base layers of both revisions, so that a late fix changes only
 mcon, met1 to met4 and their vias, and tries such a fix on revision A. A
 whole `make signoff` on a clean clone of commit `3082e82` with an empty
@@ -34,7 +34,8 @@ and their read-back included. Power is 79.9 and 80.6 mW under the 88 mW
 goal and every target held. The trial ECO (`make eco-trial`, run E1)
 routed clean in metal only, with li1 and every layer below it unchanged;
 its own whole sign-off, run with `--record` (run E2), gave SIGNOFF PASS (31
-passed), and its row is in commit `d5e01e0`. The runs are recorded in
+passed), its row is in commit `d5e01e0`, and the plain run at that commit
+gave SIGNOFF PASS with the record check (run E3, 32 passed). The runs are recorded in
 [runs/release-1.2.rst](runs/release-1.2.rst).
 
 The RTL is frozen for releases 1.1 and 1.2 at commit `1e12719`.
@@ -47,7 +48,7 @@ The RTL is frozen for releases 1.1 and 1.2 at commit `1e12719`.
 | 1.0.1 | `e4e460c` (record `737d0ee`) | 2026-12-26 | not signed off: revision B's clock-pin slew (153 ps) and revision A's model check stood open (run F2) | limits without the power goal |
 | 1.0.2 | `35ceb06` (record `03412c2`, bars `2724bad`) | 2026-12-26 | SIGNOFF PASS on both revisions, and under the release bars (runs F3, R3) | limits without the power goal |
 | 1.1 | `1e12719` (record `bfe6aa2`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F4), and under the release bars (run R4) | current limits, with the 88 mW power goal |
-| 1.2 | `d5e01e0` (layouts of `3082e82`, record `47386b6`, trial ECO's record `d5e01e0`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F5), and under the release bars with every project check in one `make signoff` (run F6); trial ECO SIGNOFF PASS (run E2) | current limits, with the 88 mW power goal |
+| 1.2 | `d5e01e0` (layouts of `3082e82`, record `47386b6`, trial ECO's record `d5e01e0`) | 2026-12-27 | SIGNOFF PASS on both revisions (run F5), and under the release bars with every project check in one `make signoff` (run F6); trial ECO SIGNOFF PASS (runs E2, E3) | current limits, with the 88 mW power goal |
 
 Releases 1.0 to 1.0.2 were judged without the power goal, so at their
 commits `signoff lock` fails against the current locked limits. `make` at
