@@ -85,7 +85,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # clock crossings
 # The register ring hands bundles over through toggle handshakes and two-flop
 # synchronizers. Each register path between the clocks is bounded to one core
-# period, which keeps the held bundle ahead of its synchronized request.
+# period, which keeps the held bundle ahead of its synchronized request. The
+# same bound times the core reset into the synchronizer that releases it on
+# ring_clk.
 set_max_delay 12.2 -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock ring_clk]
 set_max_delay 12.2 -ignore_clock_latency -from [get_clocks ring_clk] -to [all_registers -clock clk]
 set_false_path -hold -from [get_clocks clk] -to [all_registers -clock ring_clk]

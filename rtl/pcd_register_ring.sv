@@ -8,6 +8,7 @@ module pcd_register_ring (
 
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        ring_core_rst_n,
     output logic        cfg_valid,
     output logic [7:0]  cfg_k0,
     output logic [15:0] cfg_floor0,
@@ -70,7 +71,6 @@ module pcd_register_ring (
     logic        status_req_ring;
     logic        status_ack;
     logic        status_ack_core;
-    logic [3:0]  status_holdoff;
     logic [15:0] status_bundle_mean0;
     logic [15:0] status_bundle_threshold0;
     logic [15:0] status_bundle_dropped0;
@@ -158,23 +158,29 @@ module pcd_register_ring (
     end
 
     // configuration crossing, ring to core
+    // Both crossings belong to the core reset, which clears the core side
+    // through rst_n and the ring side through ring_core_rst_n, released on
+    // ring_clk. The ring reset touches neither handshake, so the copy keeps
+    // running while ring_rst_n is low and carries the RW registers' reset
+    // values to the core.
     pcd_sync u_cfg_ack_sync (
         .clk   (ring_clk),
-        .rst_n (ring_rst_n),
+        .rst_n (ring_core_rst_n),
         .d     (cfg_ack),
         .q     (cfg_ack_ring)
     );
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
+    always_ff @(posedge ring_clk or negedge ring_core_rst_n) begin
+        if (!ring_core_rst_n) begin
             cfg_req <= 1'b0;
         end else if (cfg_ack_ring == cfg_req) begin
             cfg_req <= !cfg_req;
         end
     end
 
-    // The bundle has no reset, so a ring reset never changes it while the core
-    // may still be capturing a request that the reset itself toggled.
+    // The bundle loads only in the edge that toggles cfg_req, or while the
+    // core reset holds both sides, so it is stable whenever the core can take
+    // a request. It has no reset of its own.
     always_ff @(posedge ring_clk) begin
         if (cfg_ack_ring == cfg_req) begin
             cfg_bundle_k0      <= reg_k0;
@@ -223,27 +229,19 @@ module pcd_register_ring (
         .q     (status_ack_core)
     );
 
-    // After a core reset the ring may still capture the request that the
-    // reset toggled, so the first reload waits 16 cycles (more than three
-    // ring_clk periods) to keep the bundle stable until then.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            status_holdoff <= '0;
-        end else if (status_holdoff != 4'd15) begin
-            status_holdoff <= status_holdoff + 4'd1;
-        end
-    end
-
+    // The bundle loads only in the edge that toggles status_req, or while the
+    // core reset holds both sides, so it is stable whenever the ring can take
+    // a request. It has no reset of its own.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             status_req <= 1'b0;
-        end else if (status_holdoff == 4'd15 && status_ack_core == status_req) begin
+        end else if (status_ack_core == status_req) begin
             status_req <= !status_req;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (status_holdoff == 4'd15 && status_ack_core == status_req) begin
+        if (status_ack_core == status_req) begin
             status_bundle_mean0      <= status_mean0;
             status_bundle_threshold0 <= status_threshold0;
             status_bundle_dropped0   <= status_dropped0;
@@ -255,15 +253,17 @@ module pcd_register_ring (
         end
     end
 
+    // The ring's copies of the read-only registers clear with the core reset
+    // and keep following the core while ring_rst_n is low.
     pcd_sync u_status_req_sync (
         .clk   (ring_clk),
-        .rst_n (ring_rst_n),
+        .rst_n (ring_core_rst_n),
         .d     (status_req),
         .q     (status_req_ring)
     );
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
+    always_ff @(posedge ring_clk or negedge ring_core_rst_n) begin
+        if (!ring_core_rst_n) begin
             status_ack      <= 1'b0;
             ring_mean0      <= '0;
             ring_threshold0 <= '0;

@@ -33,6 +33,7 @@ module santee_pcd #(
 
     logic        core_reset_n;
     logic        ring_reset_n;
+    logic        ring_core_reset_n;
     logic        start_enable;
 
     logic        plane0_clear_done;
@@ -160,6 +161,16 @@ module santee_pcd #(
         .rst_n_in  (ring_rst_n),
         .test_mode (test_mode),
         .rst_n_out (ring_reset_n)
+    );
+
+    // The core reset also clears the ring side of the register ring's
+    // crossings. It is taken from the core's synchronizer, so the rst_n pin
+    // reaches clk registers alone, and released again on ring_clk.
+    pcd_reset_sync u_ring_core_reset_sync (
+        .clk       (ring_clk),
+        .rst_n_in  (core_reset_n),
+        .test_mode (test_mode),
+        .rst_n_out (ring_core_reset_n)
     );
 
     // intake opens once every memory is clear and the first configuration is in
@@ -449,6 +460,7 @@ module santee_pcd #(
         .ring_out_data     (ring_out_data),
         .clk               (clk),
         .rst_n             (core_reset_n),
+        .ring_core_rst_n   (ring_core_reset_n),
         .cfg_valid         (cfg_valid),
         .cfg_k0            (cfg_k0),
         .cfg_floor0        (cfg_floor0),

@@ -61,23 +61,29 @@ reason = "each reset pin is released through a two-flop pcd_reset_sync in its ow
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "test_mode routes each reset pin past its synchronizer to the clears for scan, and the pins are held high while shifting"
+reason = "test_mode routes each reset pin past its synchronizers to the clears for scan, and the pins are held high while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset, released on clk, is released again on ring_clk by the two-flop u_ring_core_reset_sync, which clears the ring side of both handshakes and the ring's status copies"
 
 # configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.cfg_req", "u_ring.status_ack"]
-reason = "ring-domain toggles of the two handshakes, each taken into the core by a two-flop pcd_sync"
+reason = "ring-domain toggles of the two handshakes, cleared with the core reset and left running by the ring reset, each taken into the core by a two-flop pcd_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.cfg_ack", "u_ring.status_req"]
-reason = "core-domain toggles of the two handshakes, each taken into the ring domain by a two-flop pcd_sync"
+reason = "core-domain toggles of the two handshakes, cleared with the core reset, each taken into the ring domain by a two-flop pcd_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cfg_bundle_*", "u_ring.status_bundle_*"]
-reason = "bundles held while their request is outstanding and loaded on the far side only when the synchronized request differs from the acknowledge"
+reason = "each bundle loads only in the edge that toggles its request, or while the core reset clears both sides of the handshake, and the far side loads it only when the synchronized request differs from the acknowledge. The ring reset leaves both handshakes running, and no reset makes a request"
 
 [[allow]]
 what = "latch"
@@ -113,6 +119,12 @@ says = "XCHECK FAIL"
 patch = "tests/faults/ring_offset_bundle_unheld.patch"
 command = "make units"
 says = "configuration bundle changed while not acknowledged"
+
+# the ring side of both crossings back on the ring reset
+[[fault]]
+patch = "tests/faults/ring_crossing_ring_reset.patch"
+command = "make units"
+says = "core took a configuration bundle that changed after its request"
 
 [[allow]]
 what = "unread_input"
