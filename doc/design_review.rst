@@ -176,7 +176,7 @@ Bench runs are named by their ``+test`` argument.
        timed its net from the port to the scan select pins.
      - moderate
      - ``scan_en`` is left free in the shift mode and timed with its 40%
-       input budget at 50 ns. ``test_mode`` reaches only the two reset bypass
+       input budget at 50 ns. ``test_mode`` reaches only the three reset bypass
        multiplexers and stays a constant.
      - sign-off timing of the shift mode; worst ``scan_en`` paths in the run
        record *Sign-off, revision A*

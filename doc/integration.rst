@@ -348,7 +348,7 @@ the block. Each must be held low for at least 4 cycles of its own clock, and
 they may be asserted in any order, alone or together. After ``rst_n`` rises,
 ``event{b}_ready`` rises within 600 ``clk`` cycles plus 10 ``ring_clk``
 cycles. The effect of each reset alone is given in *Santee-PCD interface*,
-section "Resets". ``test_mode`` bypasses both reset synchronizers and must be
+section "Resets". ``test_mode`` bypasses the reset synchronizers and must be
 held low in functional operation.
 
 Scan

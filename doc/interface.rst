@@ -42,7 +42,8 @@ Ports
      - in
      - 1
      -
-     - register ring clock, 20 MHz, asynchronous to ``clk``
+     - register ring clock, at most 20 MHz, at any lower frequency and any
+       phase against ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -176,7 +177,9 @@ Column processing
 -----------------
 
 When column ``c`` of beam ``b`` closes, a sweep of that column is queued. One
-sweep engine serves both beams in the order their close words reach it. When
+sweep engine serves both beams in the order their close words reach it, that
+is, in the order in which the close words are taken, a held close word
+counting from the cycle in which ``event{b}_ready`` rises again. When
 both beams' requests reach it in the same cycle, beam 0 is served first. A
 sweep of column ``c`` computes, for every height ``h`` from 0 to 511:
 
@@ -192,12 +195,13 @@ Column ``(c + 2) mod 12`` (the column ``c - 10``) leaves the window during the
 sweep and is cleared to zero, so it is empty when it becomes the filling
 column.
 
-Because the sweep of column ``c`` clears column ``c + 2``, a close word of
-beam ``b`` that would make column ``c + 2`` the filling column is held inside
-the block until that clear is complete. While it is held, ``event{b}_ready``
-falls no later than the second cycle after the close word was taken, and at
-most one further word is taken before it falls. No word is lost or reordered.
-With the columns of the Minimum column length section, no close word is held.
+Because the sweep of column ``c`` clears column ``c + 2``, a close word of beam
+``b`` that would make column ``c + 2`` the filling column is held inside the
+block until that clear is complete, which is before that sweep offers its
+column-end record. While it is held, ``event{b}_ready`` falls no later than the
+second cycle after the close word was taken, and at most one further word is
+taken before it falls. No word is lost or reordered. With the columns of the
+Minimum column length section, no close word is held.
 
 Background threshold
 --------------------
@@ -274,9 +278,10 @@ it, until it absorbs a component that is not new. The span saturates at 1,023 an
 Closure. After bin 511 of a sweep, every entry ``i`` is visited in order 0 to
 ``N - 1``:
 
-* an entry that merged into another in this sweep emits a merge record
-  (loser ``i + 1``, survivor). It is freed at the end of the beam's next
-  sweep.
+* an entry that merged into another in this sweep emits a merge record (loser
+  ``i + 1``, survivor). The survivor is the component that the loser belongs to
+  after the sweep's last merge. The entry is freed at the end of the beam's
+  next sweep.
 * a live entry that was not extended in this sweep emits its two summary
   words and is freed.
 * a live entry that was extended has its span increased by one and emits
@@ -359,11 +364,14 @@ Frames on the ring are 32 bits:
      - data
 
 Every frame taken on ``ring_in`` leaves on ``ring_out`` exactly one
-``ring_clk`` cycle later. A frame with ``done`` = 0 and ``hop`` = 1 is
-executed by this slice and leaves with ``done`` = 1 and ``hop`` = 0. A write
-stores the data field in the register. A read leaves with the register's value
-in the data field, and the other fields unchanged. A frame with ``done`` = 0
-and ``hop`` above 1 leaves with ``hop - 1``. Any other frame leaves unchanged.
+``ring_clk`` cycle later. ``ring_out`` is driven from the edge that takes the
+frame, so the next node takes it at the following edge. A frame with
+``done`` = 0 and ``hop`` = 1 is executed by this slice and leaves with
+``done`` = 1 and ``hop`` = 0. A write stores the data field in the register
+and leaves with its data field unchanged. A read leaves with the register's
+value in the data field, and the other fields unchanged. A frame with
+``done`` = 0 and ``hop`` above 1 leaves with ``hop - 1``. Any other frame
+leaves unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -425,9 +433,12 @@ The RW registers live in the ring domain. The core uses a copy, which follows
 the registers within 10 ``ring_clk`` cycles plus 10 ``clk`` cycles of a write.
 A write reaches the block's function only at the points that the Binning and
 Background threshold sections name. The read-only registers are copies of
-core-domain state and show it within the same time. After both clocks have run
-for that long with no events, a read returns the value at the end of the last
-sweep.
+core-domain state and show it within the same time, counted from the cycle in
+which the word that changes it is taken (for a word taken in the cycle after a
+close word that is held, from the cycle in which ``event{b}_ready`` rises
+again), or in which the sweep's column-end record is offered. After both clocks
+have run for that long with no events, a read returns the value at the end of
+the last sweep.
 
 Resets
 ------
@@ -445,15 +456,20 @@ memories (512 cycles) and then waits for one copy of the RW registers from
 the ring domain. Only then does ``event{b}_ready`` rise, within 600 ``clk``
 cycles plus 10 ``ring_clk`` cycles of ``rst_n`` rising. A core reset leaves
 the RW registers unchanged, so the first column uses their current values.
-The read-only registers show the reset values once the next copy arrives.
+The read-only registers take their reset values when ``rst_n`` falls, and
+then follow the core as stated under Registers.
 
 Ring reset. The RW registers return to their reset values, and
-``ring_out_valid`` is 0 while ``ring_rst_n`` is low. A frame offered while
-``ring_rst_n`` is low, or in the first 2 ``ring_clk`` cycles after it rises, is
-dropped: it does not appear on ``ring_out``, and it has no effect. Later
-frames are handled normally. The core domain keeps running. Its copy of the RW
-registers takes the reset values within the time stated under Registers, and
-from then on they reach the function at the usual points.
+``ring_out_valid`` is 0 while ``ring_rst_n`` is low. A frame taken in the last
+``ring_clk`` cycle before ``ring_rst_n`` falls is lost, and a write in it has
+no effect. A frame offered while ``ring_rst_n`` is low, or in the first 2
+``ring_clk`` cycles after it rises, is dropped: it does not appear on
+``ring_out``, and it has no effect. Later frames are handled normally. The core
+domain keeps running. Its copy of the RW registers takes the reset values
+within the time stated under Registers, and from then on they reach the
+function at the usual points. The read-only registers keep following the core
+while ``ring_rst_n`` is low, so the first frame handled after the release
+reads the core's state.
 
 Scan and test
 -------------
@@ -464,9 +480,11 @@ of each scan chain once the chains are stitched.
 
 With ``test_mode`` = 1 each reset acts straight from its pin, bypassing its
 synchronizer, so the domain leaves reset in the cycle in which the pin rises
-rather than two cycles later. With ``scan_en`` = 0 the block otherwise works
-as in functional operation, which is how scan capture sees it.
-``test_mode`` must only change while both resets are asserted.
+rather than two cycles later. No frame is then dropped after ``ring_rst_n``
+rises, and ``event{b}_ready`` can rise 512 cycles after ``rst_n``. With
+``scan_en`` = 0 the block otherwise works as in functional operation, which is
+how scan capture sees it. ``test_mode`` must only change while both resets are
+asserted.
 
 With ``scan_en`` = 1 every flop shifts along its chain and the clock gates
 are open. ``scan_en`` must be 0 whenever ``test_mode`` is 0.

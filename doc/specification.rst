@@ -71,7 +71,8 @@ module                   instances                           function
 ``pcd_register_ring``    ``u_ring``                          ring node, register file, both
                                                              clock-domain crossings
 ``pcd_reset_sync``       ``u_core_reset_sync``,              reset synchronizers, bypassed
-                         ``u_ring_reset_sync``               by ``test_mode``
+                         ``u_ring_reset_sync``,              by ``test_mode``
+                         ``u_ring_core_reset_sync``
 ``pcd_sram_512x32``      in the units                        macro wrapper
 ``pcd_clock_gate``       in the units                        ``sdlclkp`` wrapper
 ``pcd_sync``             in the units                        two-flop synchronizer
@@ -316,11 +317,30 @@ Register ring and crossings
 
 The ring node, the register file and the ring side of both crossings run on
 ``ring_clk``. Configuration crosses to the core, and status to the ring,
-through two free-running toggle handshakes. Each side's bundle register
-changes only while its request is acknowledged, so a crossing is a two-flop
-``pcd_sync`` on the toggle with data qualified by it. The frame format, the
-register map and the follow time are in *Santee-PCD interface*, section
-"Registers".
+through two free-running toggle handshakes. Each side's bundle register loads
+only in the edge that toggles its request, so it is stable whenever the far
+side can take the request, and a crossing is a two-flop ``pcd_sync`` on the
+toggle with data qualified by it. The frame format, the register map and the
+follow time are in *Santee-PCD interface*, section "Registers".
+
+Both handshakes belong to the core reset. ``u_core_reset_sync`` clears the core
+side, and ``u_ring_core_reset_sync``, which takes the core reset from it and
+releases it on ``ring_clk``, clears the ring side and the ring's copies of the
+read-only registers. Request and acknowledge are then 0 on both sides, so no
+reset ever makes a request. ``ring_rst_n`` resets only the ring node and the RW
+registers. While it is low both handshakes keep running, so the configuration
+bundle carries the reset values to the core, and the status copies keep
+following the core and are current when the first frame after the release is
+handled. A core reset inside a ring reset ends with a copy of the reset values,
+so ``event{b}_ready`` rises within its usual bound.
+
+A reset is asserted asynchronously. If ``ring_rst_n`` falls within the setup
+and hold window of the ``ring_clk`` edge at which the configuration bundle
+loads, that one bundle can take a mix of old and reset bits. Its flops settle
+long before the core loads it, at least two ``clk`` edges later, and the next
+copy carries the reset values within the follow time. A read taken at the
+``ring_clk`` edge at which the core reset reaches the ring side can likewise
+return a mix of the old value and 0.
 
 Minimum column length
 ---------------------
@@ -358,16 +378,19 @@ clock         func              shift    loads
 ============  ================  =======  ==========================================
 
 ``ring_clk`` is asynchronous to ``clk``. Each domain has a ``pcd_reset_sync``
-that asserts asynchronously and releases on its own clock. With ``test_mode``
+that asserts asynchronously and releases on its own clock, and a third
+releases the core reset on ``ring_clk`` for the ring side of the crossings. With ``test_mode``
 high the synchronizer is bypassed, so the reset pin drives the flops directly.
 Reset lengths, and what a reset of one domain does to the other, are given in
 *Santee-PCD interface*, section "Resets".
 
 There are two modes, each with its own SDC. In ``func``, ``test_mode`` and
-``scan_en`` are 0 by case analysis. In ``shift`` both are 1 and both clocks
-run at 50 ns. In ``func`` the paths between ``clk`` and ``ring_clk`` are
-bounded by ``set_max_delay -ignore_clock_latency`` at no more than 12.2 ns,
-with the hold check removed. In ``shift`` both clocks come from the tester's
+``scan_en`` are 0 by case analysis. In ``shift``, ``test_mode`` is 1 by case
+analysis and ``scan_en`` is left free, so that its net from the port to every
+scan select pin and clock gate is timed, and both clocks run at 50 ns. In
+``func`` the paths between ``clk`` and ``ring_clk`` are bounded by
+``set_max_delay -ignore_clock_latency`` at no more than 12.2 ns, with the hold
+check removed. In ``shift`` both clocks come from the tester's
 shift clock, so the paths between them are timed as synchronous with
 propagated clocks, and only the 68 D pins where the register ring's
 functional crossings enter ``clk`` registers keep a hold exception. Each such
