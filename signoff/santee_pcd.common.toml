@@ -96,9 +96,9 @@ patch = "tests/faults/unreset_label_valid.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
 
-# Four mutants that survive the bench's two-state runs, each caught by a
-# project check: the count saturation needs a million photons, two resets are
-# lost only from an unknown start, and the bundle hold shows only inside the
+# Mutants that survive the bench's two-state runs, each caught by a project
+# check: the count saturation needs a million photons, two resets are lost
+# only from an unknown start, and the bundle hold shows only inside the
 # register ring.
 [[fault]]
 patch = "tests/faults/grower_count_wraps.patch"
@@ -119,6 +119,11 @@ says = "XCHECK FAIL"
 patch = "tests/faults/ring_offset_bundle_unheld.patch"
 command = "make units"
 says = "configuration bundle changed while not acknowledged"
+
+[[fault]]
+patch = "tests/faults/ring_status_bundle_unheld.patch"
+command = "make units"
+says = "status bundle changed while not acknowledged"
 
 # the ring side of both crossings back on the ring reset
 [[fault]]

@@ -290,6 +290,24 @@ module pcd_register_ring_tb;
         end
     end
 
+    // the core copy and cfg_valid change only in a cycle that takes a request
+    logic [65:0] copy_before;
+    logic        valid_before;
+    bit          load_before;
+    bit          reset_before;
+    always @(posedge clk) begin
+        copy_before  = {cfg_k0, cfg_floor0, cfg_offset0, cfg_k1, cfg_floor1, cfg_offset1};
+        valid_before = cfg_valid;
+        load_before  = dut.cfg_req_core != dut.cfg_ack;
+        reset_before = core_reset_n;
+    end
+    always @(negedge clk) begin
+        if (reset_before && core_reset_n && !load_before &&
+            ({cfg_k0, cfg_floor0, cfg_offset0, cfg_k1, cfg_floor1, cfg_offset1} !== copy_before || cfg_valid !== valid_before)) begin
+            fail("core copy changed in a cycle that took no request");
+        end
+    end
+
     // core copy held at the reset values through a long ring reset
     bit      hold_reset_copy = 1'b0;
     int      reset_copy_misses = 0;
