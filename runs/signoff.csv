@@ -1,34 +1,34 @@
 name,figure,value
 santee_pcd-a,bench_cycles,22451
 santee_pcd-a,bench_events_per_cycle,1
-santee_pcd-a,cell_area_um2,549015
+santee_pcd-a,cell_area_um2,549481
 santee_pcd-a,core_area_um2,6.65701e+06
 santee_pcd-a,die_area_um2,6.76975e+06
-santee_pcd-a,excepted_endpoints,14798
+santee_pcd-a,excepted_endpoints,14800
 santee_pcd-a,exceptions,12
-santee_pcd-a,hold_slack_ns,0.123406
+santee_pcd-a,hold_slack_ns,0.126037
 santee_pcd-a,max_delays_ns,12.2
 santee_pcd-a,period_ns,12.2
-santee_pcd-a,power_mw,79.9473
-santee_pcd-a,setup_slack_ns,1.44878
-santee_pcd-a,synth_cells,28082
-santee_pcd-a,timed_endpoints,66676
-santee_pcd-a,wire_length_um,2.87157e+06
+santee_pcd-a,power_mw,79.8521
+santee_pcd-a,setup_slack_ns,1.48328
+santee_pcd-a,synth_cells,28118
+santee_pcd-a,timed_endpoints,66805
+santee_pcd-a,wire_length_um,2.87342e+06
 santee_pcd-b,bench_cycles,22451
 santee_pcd-b,bench_events_per_cycle,1
-santee_pcd-b,cell_area_um2,543254
+santee_pcd-b,cell_area_um2,540377
 santee_pcd-b,core_area_um2,5.96468e+06
 santee_pcd-b,die_area_um2,6.07312e+06
-santee_pcd-b,excepted_endpoints,14798
+santee_pcd-b,excepted_endpoints,14800
 santee_pcd-b,exceptions,12
-santee_pcd-b,hold_slack_ns,0.131336
+santee_pcd-b,hold_slack_ns,0.130469
 santee_pcd-b,max_delays_ns,12.2
 santee_pcd-b,period_ns,12.2
-santee_pcd-b,power_mw,80.613
-santee_pcd-b,setup_slack_ns,1.26985
-santee_pcd-b,synth_cells,41432
-santee_pcd-b,timed_endpoints,66862
-santee_pcd-b,wire_length_um,2.82259e+06
+santee_pcd-b,power_mw,80.1667
+santee_pcd-b,setup_slack_ns,0.917803
+santee_pcd-b,synth_cells,41812
+santee_pcd-b,timed_endpoints,66793
+santee_pcd-b,wire_length_um,2.78791e+06
 santee_pcd-eco,bench_cycles,22451
 santee_pcd-eco,bench_events_per_cycle,1
 santee_pcd-eco,cell_area_um2,549015
