@@ -300,7 +300,7 @@ foreach line [split [string trim [read_text $::env(MODEL_PORTS)]] \n] {
 }
 
 # insertion of each clock, latest late and earliest early arrival at the
-# block's rising-edge registers and SRAM clock pins
+# block's rising-edge registers, latches and SRAM clock pins
 # The model's clock tree arcs leave out the derate, which the registers'
 # arrivals in the netlist carry, so the model's figures are scaled by the
 # constraints' own factors.
@@ -350,9 +350,11 @@ foreach {port clock} $clocks {
   if { $side eq "flat" } {
     set late {}
     set early {}
-    # The model's tree arcs reach the SRAMs' clock pins as well, which may
-    # be the earliest sinks, so they are counted with the registers.
+    # The model's tree arcs reach the latches (the scan lockup latch) and the
+    # SRAMs' clock pins as well, either of which may be the earliest sink, so
+    # they are counted with the registers.
     set sinks [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]
+    lappend sinks {*}[all_registers -clock [get_clocks $clock] -level_sensitive -clock_pins]
     foreach macro [get_cells -quiet $instance/* -filter "ref_name =~ sky130_sram_*"] {
       foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
         if { [sta::is_clock $pin] && [lsearch -exact [lmap name [get_property $pin clocks] { get_name $name }] $clock] >= 0 } {
