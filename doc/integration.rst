@@ -6,8 +6,11 @@ places three of them beside the time-tagger. It is delivered in two outlines
 from one netlist: revision A keeps the full outline, and revision B gives up a
 strip along the north edge. Both have the same pins, views and targets, and
 the chip can take either. Ports, records, registers and resets are defined in
-*Santee-PCD interface*. Figures below come from run F5 of release 1.2, a
-whole ``make signoff`` at commit ``3082e82``, unless another run is named.
+*Santee-PCD interface*. Release 1.3 changes only the register ring and was
+laid out again. The clock insertion and the timing model figures below come
+from its release run F9, at commit ``143f98a``. The others come from run F5 of
+release 1.2, a whole ``make signoff`` at commit ``3082e82``, unless another
+run is named, and the README gives the same figures for F9.
 
 Outline and pins
 ----------------
@@ -242,17 +245,17 @@ arrivals over the sinks. The specification caps the slow-corner figure at
 =============  ========  ==================  ==================  ==================
 revision       clock     ss_100C_1v60 (ns)   tt_025C_1v80 (ns)   ff_n40C_1v95 (ns)
 =============  ========  ==================  ==================  ==================
-A              clk       2.691 to 3.217      1.476 to 1.767      0.983 to 1.181
-A              ring_clk  1.853 to 1.909      1.023 to 1.052      0.670 to 0.687
-B              clk       2.428 to 2.918      1.335 to 1.617      0.890 to 1.074
-B              ring_clk  1.987 to 2.067      1.102 to 1.153      0.732 to 0.762
+A              clk       2.511 to 3.007      1.399 to 1.717      0.939 to 1.154
+A              ring_clk  1.607 to 1.636      0.893 to 0.909      0.593 to 0.602
+B              clk       2.386 to 2.855      1.311 to 1.581      0.877 to 1.050
+B              ring_clk  2.046 to 2.086      1.132 to 1.155      0.744 to 0.759
 =============  ========  ==================  ==================  ==================
 
-The latest sink on revision A at ss is a grower register behind a gate copy,
-and its latest SRAM clock pin, ``u_count_plane0.u_bank2.u_macro/clk0``
-behind its memory port gate, comes at 3.120 ns. The worst clock-pin slew at
-tt, against the specification's 150 ps, is 121.0 ps on revision A and
-120.5 ps on revision B (208.0 and 206.9 ps at ss), at registers. Each gate copy drives at most 40 fF (*Santee-PCD specification*,
+The latest sink on revision A at ss is the SRAM clock pin
+``u_grower.u_labels.u_macro/clk0`` behind its memory port gate, and the
+earliest is the scan lockup latch. The worst clock-pin slew at tt, against
+the specification's 150 ps, is 124.0 ps on revision A and 118.1 ps on
+revision B (200.8 and 203.5 ps at ss), at registers. Each gate copy drives at most 40 fF (*Santee-PCD specification*,
 section "Scan and clock gating").
 
 Each SRAM clock pin is driven by its own clock gate, placed next to the
@@ -458,8 +461,8 @@ B logic and pin order          sign-off command's ``frozen`` against   not appli
 =============================  ======================================  ==================================
 
 The sign-off command's ``rtl`` check compares each final netlist with the RTL
-as well. It proves all but 13 of 27,415 compare points (``u_sweep.density``,
-run F4), which it covers by random simulation. Those 13 are proved by the first row,
+as well. It proves all but 13 of 27,409 compare points (``u_sweep.density``,
+run F9), which it covers by random simulation. Those 13 are proved by the first row,
 together with the two steps from A placed onwards. ``make
 equivalence-route-bad`` changes one ``and2`` into an ``or2`` in a copy of
 revision A's routed netlist, and the checker must find it.
@@ -670,29 +673,28 @@ corner or of the other revision is off by far more (below).
 =========  ============  ===========  ====================================
 revision   corner        worst (ps)   figure
 =========  ============  ===========  ====================================
-A          ss_100C_1v60  +5.0         ``scan_in[2]`` hold slack
-A          tt_025C_1v80  -4.1         ``scan_in[2]`` setup slack
-A          ff_n40C_1v95  +3.2         ``scan_out[3]`` late arrival
-B          ss_100C_1v60  -6.3         ``scan_out[5]`` setup slack
-B          tt_025C_1v80  -2.8         ``label0_data[25]`` early arrival
-B          ff_n40C_1v95  +3.2         ``scan_out[5]`` late arrival
+A          ss_100C_1v60  -5.1         ``scan_out[5]`` early arrival
+A          tt_025C_1v80  -2.7         ``scan_out[0]`` setup slack
+A          ff_n40C_1v95  +3.3         ``scan_out[3]`` late arrival
+B          ss_100C_1v60  -4.9         ``event1_data[28]`` setup slack
+B          tt_025C_1v80  -2.6         ``event1_data[28]`` setup slack
+B          ff_n40C_1v95  -2.5         ``scan_out[5]`` setup slack
 =========  ============  ===========  ====================================
 
 The differences are the model's figure less the netlist's, from ``make
-model-check-all`` on run F5's views (run F4 gave at most 9.5 ps). The
-netlist's insertion counts the SRAM clock pins with the registers, as the
-model's tree arcs do: in revision B an SRAM pin is the earliest sink, and
-F5's own run, which counted registers only, read ``clk``'s early insertion
-62 ps apart at ss. On
-F2's layouts, with the views written again
-once the inputs of each gate were timed one by one, the worst was -16.0 ps
-(revision B, ``clk`` early insertion at ss). On the
-views of release 1.0 (runs MODEL-A and MODEL-B) every port of both
-revisions agreed within 7.0 ps. Every port of both revisions lies within
-the tolerance at every corner. No port register reaches a register of the
-other clock, on either side. The 12 unread inputs
-(``event{b}_data[15:10]``) are untimed on both sides, and the resets have
-no hold figure on either.
+model-check-all`` on run F9's views (run F5 gave at most 6.3 ps). The netlist's
+insertion counts the SRAM clock pins and the latches with the registers, as the
+model's tree arcs do. In release 1.2's revision B an SRAM pin was the earliest
+sink, and a count of registers alone read ``clk``'s early insertion 62 ps apart
+at ss. In release 1.3's revision A the scan lockup latch is the earliest sink
+at ss, and a count without it read 27.7 ps apart (run F8). On F2's layouts,
+with the views written again once the inputs of each gate were timed one by
+one, the worst was -16.0 ps (revision B, ``clk`` early insertion at ss). On the
+views of release 1.0 (runs MODEL-A and MODEL-B) every port of both revisions
+agreed within 7.0 ps. Every port of both revisions lies within the tolerance at
+every corner. No port register reaches a register of the other clock, on either
+side. The 12 unread inputs (``event{b}_data[15:10]``) are untimed on both
+sides, and the resets have no hold figure on either.
 
 The models of run F2 were written with the router's default, which times
 inputs that carry one signal as switching together. In revision A the worst

@@ -478,8 +478,8 @@ With ``test_mode`` = 0 and ``scan_en`` = 0 the block is in functional
 operation, and ``scan_in`` is ignored. ``scan_out`` is driven by the last flop
 of each scan chain once the chains are stitched.
 
-With ``test_mode`` = 1 each reset acts straight from its pin, bypassing its
-synchronizer, so the domain leaves reset in the cycle in which the pin rises
+With ``test_mode`` = 1 each reset acts straight from its pin, bypassing the
+synchronizers, so the domain leaves reset in the cycle in which the pin rises
 rather than two cycles later. No frame is then dropped after ``ring_rst_n``
 rises, and ``event{b}_ready`` can rise 512 cycles after ``rst_n``. With
 ``scan_en`` = 0 the block otherwise works as in functional operation, which is

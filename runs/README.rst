@@ -680,6 +680,36 @@ rests on the typical-only macro view, so every slack here is an estimate.
      - 0
      - SIGNOFF PASS santee_pcd-eco (32 passed, record 17 of 17)
      - `release-1.2`_
+   * - F7
+     - layouts and the recorded figures' checks (``--record``) at ``b1dd566``, the mended register ring
+     - 48
+     - +1.483 (A), +0.918 (B)
+     - 0
+     - +0.126 (A), +0.130 (B) (ff)
+     -
+     - 0
+     - bench, size, placement, routing, power, slack, exceptions and constrained pass on both, 79.9 and 80.2 mW; record ``54363bc``
+     - `release-1.3`_
+   * - F8
+     - make signoff with the release bars at ``54363bc``
+     - 48
+     - +1.483 (A), +0.918 (B)
+     - 0
+     - +0.126 (A), +0.130 (B) (ff)
+     -
+     - 0
+     - SIGNOFF PASS under the release bars on both (31, 32 passed), layouts byte for byte F7's; the model check failed on its definition (a latch left out of the flat insertion), passed after the fix
+     - `release-1.3`_
+   * - F9
+     - make signoff with the release bars at ``143f98a``
+     - 48
+     - +1.483 (A), +0.918 (B)
+     - 0
+     - +0.126 (A), +0.130 (B) (ff)
+     -
+     - 0
+     - SIGNOFF PASS under the release bars on both (31, 32 passed), record 17 of 17 against F7's, layouts byte for byte F7's; every project check passed
+     - `release-1.3`_
 
 .. _synthesis-depth: synthesis-depth.rst
 .. _placement-a: placement-a.rst
@@ -694,3 +724,4 @@ rests on the typical-only macro view, so every slack here is an estimate.
 .. _release-1.0.2: release-1.0.2.rst
 .. _release-1.1: release-1.1.rst
 .. _release-1.2: release-1.2.rst
+.. _release-1.3: release-1.3.rst
